@@ -1,0 +1,187 @@
+Grimstad-MLP interface
+======================
+
+This guide gives what you see at the engine's ports and registers. The
+arithmetic and the work order are in the Grimstad-MLP engine specification
+(sections Work order and Number formats).
+
+Every port is synchronous to ``clk``. A valid/ready transfer completes at a
+rising edge where both are 1. Outputs come from registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.47 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous assertion
+   * - ``wt_valid``, ``wt_data``, ``wt_ready``
+     - in, in, out
+     - 1, 2176, 1
+     - weight stream; block ``b`` in ``[136b+135:136b]``, element ``i`` of a
+       block in ``[4i+3:4i]``, its E8M0 scale in ``[135:128]``
+   * - ``act_valid``, ``act_data``, ``act_ready``
+     - in, in, out
+     - 1, 264, 1
+     - activation load; element ``i`` in ``[8i+7:8i]``, scale in
+       ``[263:256]``
+   * - ``psum_valid``, ``psum_data``, ``psum_ready``
+     - out, out, in
+     - 1, 512, 1
+     - partial sums; beat ``n`` holds outputs ``16n`` to ``16n+15``, output
+       ``16n+l`` in ``[32l+31:32l]``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - register acknowledge and read data
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 20, 20
+     - scan; hold ``scan_en`` and ``scan_mode`` at 0 in functional use
+
+Activation load
+---------------
+
+A token's activation vector x is ``D/32`` beats, block ``k`` in beat ``k``.
+The shape registers are copied into the token's descriptor when its first
+activation beat is accepted, so a shape write applies from the next load. A
+token's weight stream may start once its load is complete. ``act_ready`` is 0
+while both buffers hold tokens that have not finished their gate/up beats,
+while all four descriptors are in use, during reset and while
+``CTRL.abort`` is 1.
+
+Weight stream
+-------------
+
+The weights of a token follow the work order of the specification. The
+engine counts beats and expects the next token's first beat right after a
+token's last. ``wt_ready`` is 0 while the next beat cannot be taken (see the
+scoreboard rules of the specification).
+
+Partial sums
+------------
+
+A token's ``O/16`` beats leave in order, ``n`` ascending, and tokens leave
+in order. No beat is lost or sent twice whatever ``psum_ready`` does. The
+drain of one token overlaps the next token's gate/up beats.
+
+Register port
+-------------
+
+The port uses a four-phase handshake. You raise ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the engine performs the
+access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read; you
+lower ``reg_req``; the engine lowers ``reg_ack``. ``reg_ack`` stays 0 during
+reset. Addresses are byte addresses of 32-bit registers; the low two bits
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D4C5031
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``abort``
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 a token is running, bits 2:1 buffers loaded, bit 3 a drain is
+       active, bits 6:4 live tokens
+   * - 0x000C
+     - ``SHAPE_D``
+     - RW
+     - 4096
+     - ``D``, bits 12:0
+   * - 0x0010
+     - ``SHAPE_I``
+     - RW
+     - 896
+     - ``I``, bits 12:0
+   * - 0x0014
+     - ``SHAPE_O``
+     - RW
+     - 4096
+     - ``O``, bits 12:0
+   * - 0x0018
+     - ``TOKENS``
+     - RW
+     - 0
+     - tokens whose last partial-sum beat has been accepted; any write
+       clears it
+   * - 0x001C
+     - ``STALL_CHUNK``
+     - RW
+     - 0
+     - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because the next
+       down chunk was not ready; any write clears it
+   * - 0x0020
+     - ``STALL_DRAIN``
+     - RW
+     - 0
+     - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because ``DN(0)``
+       waited for the previous token's drain or for the same-output spacing;
+       any write clears it
+   * - 0x0024
+     - ``STALL_LOAD``
+     - RW
+     - 0
+     - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because the next
+       token's activation load was not complete; any write clears it
+
+A write of an out-of-range shape (not a multiple of 32 for ``D`` and ``I``
+or of 16 for ``O``, or outside 64 to 4,096, 32 to 4,096 and 16 to 4,096) is
+acknowledged and ignored, and the register keeps its value. An access to an
+unmapped address is acknowledged; a read returns 0 and a write does nothing.
+Counters saturate at 0xFFFFFFFF. A counter that increments in the cycle of a
+clearing write reads 0 afterwards.
+
+Reset
+-----
+
+``rst_n`` is the only reset and clears the whole engine, registers included.
+
+* When ``rst_n`` falls, a transfer can still complete at the first rising
+  edge after it. From the second edge on, ``wt_ready``, ``act_ready``,
+  ``psum_valid`` and ``reg_ack`` are 0, and all work in flight is discarded.
+* After ``rst_n`` rises, the ports open ``RESET_OPEN`` cycles later. A
+  request or beat that is presented in the first cycle in which the ports
+  are open is taken as the first of its kind.
+
+Abort
+-----
+
+Writing 1 to ``CTRL.abort`` clears every unit that holds token state:
+the loads, the buffers' loaded flags, the descriptors, the weight stream
+position, the chunks, the lanes, the stores' pipelines and the drain. The
+registers keep their values. While ``abort`` is 1, ``wt_ready``,
+``act_ready`` and ``psum_valid`` are 0 and the register port works. After
+you write 0, the sources restart at a token boundary: the next activation
+beat is block 0 of a new token and the next weight beat is that token's
+first.

@@ -1,0 +1,373 @@
+Grimstad-MLP engine specification
+=================================
+
+The engine is a fused gated-MLP decode block. For one token it computes
+h = SiLU(Wg x) * (Wu x) for its shard of up to 4,096 intermediate rows, and
+then FP32 partial sums of Wd h for up to 4,096 outputs. A reduction network
+outside the block adds the partial sums of the 16 engines of the accelerator.
+The weights stream in as MXFP4 at one 2,176-bit beat per cycle, and the
+engine never stores them. It is built in ASAP7 for a 1.47 GHz clock (680 ps)
+at the slow corner (SS, 0.63 V, 100 C).
+
+The engine has two levels. The top (``mlp_engine``) holds the ports, the
+activation buffer, the h buffer, the requantizer, the scoreboard, the
+register file and the partial-sum collector. Four identical hardened slices
+(``mlp_slice``, instances ``u_slice0`` to ``u_slice3``) each hold four
+dot-product lanes, one SiLU epilogue and four partial-sum stores. Lane
+``l = 4s + q`` is lane ``q`` of slice ``s``.
+
+The ports and registers as seen from outside are in the interface guide
+(Grimstad-MLP interface). This document gives the arithmetic, the work
+order, the pipeline, the floorplan and the clocking.
+
+Work order
+----------
+
+Shapes are set by three registers: ``D`` inputs (a multiple of 32, 64 to
+4,096), ``I`` intermediate rows (a multiple of 32, 32 to 4,096) and ``O``
+outputs (a multiple of 16, 16 to 4,096). With ``K = D/32`` input blocks and
+``C = I/32`` chunks, a token's weight stream is a fixed sequence of beats
+that the engine follows by counters. A beat carries no tag.
+
+* A gate/up beat ``GU(g, k)`` carries input block ``k`` of row group ``g``
+  (rows ``8g`` to ``8g+7``). Weight block ``b`` of the beat goes to lane
+  ``b``. Lane ``2p`` takes gate row ``8g+p`` and lane ``2p+1`` the up row
+  ``8g+p``. A row group takes ``K`` beats, ``k`` ascending.
+* Chunk ``j`` is h rows ``32j`` to ``32j+31``, which are row groups ``4j``
+  to ``4j+3``. ``GU(j)`` is the ``4K`` beats of those four row groups.
+* A down beat ``DN(j, n)`` carries, for chunk ``j``, output rows ``16n`` to
+  ``16n+15``. Lane ``l`` takes output ``16n+l``, with the 32 weights of
+  columns ``32j`` to ``32j+31``. ``DN(j)`` is ``O/16`` beats, ``n``
+  ascending.
+* The order is GU(0), GU(1), DN(0), GU(2), DN(1), ..., GU(C-1), DN(C-2),
+  DN(C-1). With ``C = 1`` it is GU(0), DN(0).
+
+A token has ``C * (4K + O/16)`` beats. For the required shard (``D`` =
+4,096, ``I`` = 896, ``O`` = 4,096) that is 28 x 512 + 28 x 256 = 21,504
+beats, which must take at most 22,149 cycles (3% over one beat a cycle).
+
+Number formats
+--------------
+
+All rounding is round to nearest, ties to even (RNE). No value inside the
+engine is ever subnormal: FP32 and BF16 results below the smallest normal
+number are flushed to +0. Every zero result is +0. The canonical NaN is
+0x7FC00000 in FP32 and 0x7FC0 in BF16.
+
+Element codes
+~~~~~~~~~~~~~
+
+A weight element is E2M1 (sign ``c[3]``, exponent ``c[2:1]``, mantissa
+``c[0]``). Its magnitude in units of 1/2 is the integer ``W``: 0, 1, 2, 3,
+4, 6, 8, 12 for codes 0 to 7. E2M1 has no NaN or infinity.
+
+An activation element is E4M3 (sign ``c[7]``, exponent ``e = c[6:3]``,
+mantissa ``m = c[2:0]``, bias 7). Codes 0x7F and 0xFF are NaN, and there
+is no infinity. Its magnitude in units of 2^-9 is the integer ``A``: ``m``
+when ``e = 0``, else ``(8 + m) << (e - 1)``. The largest finite magnitude
+is 448 (``A`` = 229,376).
+
+A scale is E8M0: code ``x`` means 2^(x-127), and code 255 is NaN.
+
+Block product
+~~~~~~~~~~~~~
+
+A lane multiplies one weight block (32 codes ``w_i``, scale ``xw``) by one
+activation block (32 codes ``a_i``, scale ``xa``):
+
+#. If ``xw`` or ``xa`` is 255, or any ``a_i`` is NaN, the result is NaN.
+#. Each product ``P_i = (-1)^(sw_i xor sa_i) * W_i * A_i`` is an exact
+   integer in units of 2^-10 (``|P_i|`` < 2^22).
+#. ``S`` is the exact sum of the 32 products (``|S|`` < 2^27, 28 bits in
+   two's complement).
+#. The block value is ``S * 2^(xw + xa - 264)``. It is rounded once to a
+   24-bit significand (RNE). If the exponent after rounding is above 127
+   the result is the signed infinity; if it is below -126 the result is +0.
+   ``S = 0`` gives +0.
+
+FP32 addition
+~~~~~~~~~~~~~
+
+``add(a, b)`` returns NaN if either input is NaN or if they are infinities
+of opposite sign, the infinity if one input is infinite, and otherwise the
+exact sum rounded once to FP32 (RNE), with overflow to the signed infinity,
+results below 2^-126 flushed to +0, and an exact zero as +0. A subnormal
+input is read as +0; none is produced inside the engine.
+
+Row accumulation in a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One FP32 add does not fit one cycle at the slow corner, so a lane keeps four
+interleaved partial sums of a gate or up row. With block products
+``V_0`` to ``V_{K-1}`` of one row, partial sum ``r`` (0 to 3) is the left-to-
+right sum of the ``V_k`` with ``k mod 4 = r``, starting from ``V_r`` itself:
+``acc_r = add(...add(add(V_r, V_{r+4}), V_{r+8})..., )``. A partial sum with
+no product is +0. The row result is
+
+    R = add(add(acc_0, acc_1), add(acc_2, acc_3))
+
+SiLU product
+~~~~~~~~~~~~
+
+For each row pair the epilogue takes the gate result ``g`` and the up
+result ``u`` and forms h as BF16:
+
+#. If ``g`` or ``u`` is NaN or infinite, h is the BF16 NaN.
+#. The sigmoid is a piecewise-linear table over ``|g|`` in [0, 16) with 128
+   segments of 1/8. For ``|g|`` >= 16, ``s_pos`` = 65,536. Otherwise, with
+   ``idx = floor(|g| * 8)`` and ``frac = floor(|g| * 2^13) mod 1024``,
+   ``s_pos = T[idx] + floor((T[idx+1] - T[idx]) * frac / 1024)``.
+#. ``s = s_pos`` when the sign of ``g`` is 0, else ``s = 65536 - s_pos``.
+#. h is the exact value ``g * u * s * 2^-16`` rounded once to BF16 (8-bit
+   significand, RNE), with overflow to the signed infinity and results
+   below 2^-126 (and ``s = 0``) as +0.
+
+``T[i]`` is ``round(65536 / (1 + exp(-i/8)))`` for ``i`` = 0 to 128. The
+table below is generated by ``model/silu_table.py`` and is the definition.
+``T[0]`` = 32,768 and ``T[128]`` = 65,536.
+
+.. include:: silu_table.rst
+
+Requantizing a chunk
+~~~~~~~~~~~~~~~~~~~~
+
+The requantizer turns the 32 BF16 values ``b_0`` to ``b_31`` of chunk
+``j`` (``b_i`` is h row ``32j+i``) into one MXFP8 block:
+
+#. If any ``b_i`` is NaN or infinite, the scale code is 255 and every
+   element code is 0x00.
+#. Otherwise ``emax`` is the largest BF16 exponent field among the
+   ``b_i`` (zero has field 0), and the scale code is
+   ``X = max(emax - 8, 0)``.
+#. Element ``i`` is ``|b_i| * 2^(127 - X)`` rounded (RNE) onto the E4M3
+   grid (steps of 2^-9 below 2^-6, three mantissa bits above), then
+   clamped to 448, with the sign of ``b_i``. A zero magnitude is code 0x00.
+
+The block is laid out like an activation beat: element ``i`` in bits
+``[8i+7:8i]`` and the scale in bits ``[263:256]``.
+
+Down projection
+~~~~~~~~~~~~~~~
+
+Lane ``l`` multiplies its weight block of ``DN(j, n)`` by the requantized
+block of chunk ``j`` (the same block for every beat of ``DN(j)``). Its
+store holds ``P[16n+l]``: on chunk 0 the block value is written, on later
+chunks ``P = add(P, V)``. The drained value is therefore
+``add(...add(add(V_0, V_1), V_2)..., V_{C-1})``.
+
+Error of the arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Block products are exact until the single rounding to FP32. The sigmoid
+table's largest absolute error over [0, 16) is 2.0e-4, about 2^-12.3
+(``python3 model/silu_table.py --error`` prints it), below half a BF16 step
+of the sigmoid for every ``|g|`` under 4.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+``weight_ingress``
+   Registers ``wt_data`` once at the spine and sends 544 bits (blocks
+   ``4s`` to ``4s+3``) to slice ``s``. ``wt_ready`` comes from the
+   scoreboard.
+``activation_buffer``
+   Two buffers, each of four ``fakeram7_128x64`` (word ``k`` holds the 256
+   bits of codes of block ``k``, 64 bits a macro) and one shared
+   ``fakeregfile_128x64`` for the scale bytes (buffer ``t`` in byte lane
+   ``t`` of word ``k``, written through the byte mask). One buffer loads
+   from ``act_*`` while the other is read, one block a cycle.
+``chunk_scoreboard``
+   Follows the work order, holds down beats until their chunk is ready and
+   the drain allows them, keeps four token descriptors, and issues drain
+   reads.
+``h_buffer``
+   Four ``fakeram7_64x256``. Word ``w`` holds h rows ``16w`` to ``16w+15``
+   (row ``16w+i`` in bits ``[16i+15:16i]``) in bank ``w mod 4`` at address
+   ``w >> 2``. A staging register collects two row groups before each
+   full-word write.
+``requantizer``
+   Reads the two words of a finished chunk (one bank pair, in one cycle),
+   requantizes them and keeps up to two ready blocks.
+``activation_broadcast``
+   Registers the block for the slices: the activation buffer's block
+   ``k`` on gate/up beats, the requantized block on down beats.
+``psum_collector``
+   Joins the four 128-bit slice drains into the 512-bit ``psum_*`` port,
+   with a FIFO whose space is reserved before each drain read.
+``register_file``
+   The register port, shapes, control, status and counters.
+``reset_sync``
+   Asynchronous assertion, synchronous release, bypassed by ``scan_mode``.
+
+Slice
+~~~~~
+
+Every slice input and output is registered at the slice edge.
+
+``dot_lane`` (four)
+   Decodes, multiplies and sums 32 element pairs exactly, applies the
+   scales and rounds to FP32, then accumulates gate/up rows in four
+   interleaved partial sums and adds them at the row end. On down beats it
+   passes the block value to its store.
+``silu_epilogue`` (one)
+   Takes the two gate/up pairs of the slice at each row end, computes the
+   two h values one after the other and sends them to the top together.
+``psum_store`` (four)
+   One ``fakeregfile_128x64`` holding outputs ``16n+l`` for ``n`` = 0 to
+   255, two a word (``n`` in word ``n >> 1``, half ``n & 1``, low half
+   first). On a down beat it reads the word, adds its block value to its
+   half and writes that half alone through the write mask (a plain write on
+   chunk 0). On a drain read it reads the word and sends its half.
+
+Slice port contract
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low; the top also asserts it while
+       ``CTRL.abort`` is set
+   * - ``wt_data``
+     - in
+     - 544
+     - the slice's four weight blocks, block ``q`` in ``[136q+135:136q]``
+   * - ``act_data``
+     - in
+     - 264
+     - the broadcast activation block
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a beat is present this cycle
+   * - ``cmd_down``
+     - in
+     - 1
+     - 1 for a down beat, 0 for a gate/up beat
+   * - ``cmd_first``
+     - in
+     - 1
+     - gate/up: first block of the row (``k = 0``); down: chunk 0 (plain
+       write)
+   * - ``cmd_last``
+     - in
+     - 1
+     - gate/up: last block of the row (``k = K-1``); down: last chunk
+   * - ``cmd_addr``
+     - in
+     - 8
+     - down: output index ``n``
+   * - ``cmd_drain``
+     - in
+     - 1
+     - read output ``cmd_drain_addr`` of every store for the drain
+   * - ``cmd_drain_addr``
+     - in
+     - 8
+     - output index of the drain read
+   * - ``h_valid``
+     - out
+     - 1
+     - one row group's two h values are present
+   * - ``h_data``
+     - out
+     - 32
+     - BF16 h of row ``8g+2s`` in ``[15:0]`` and of row ``8g+2s+1`` in
+       ``[31:16]``
+   * - ``psum_valid``
+     - out
+     - 1
+     - a drain read's data is present
+   * - ``psum_data``
+     - out
+     - 128
+     - ``P[16n+4s+q]`` in ``[32q+31:32q]``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in/out
+     -
+     - scan; chains are inserted after synthesis
+
+Timing rules at the slice boundary, which the top obeys and the slice
+relies on:
+
+* The slice never stalls. All four slices see the same commands in the same
+  cycle and answer with fixed latencies, identical for every slice.
+* ``h_valid`` follows the ``cmd_last`` gate/up beat of a row group by a
+  fixed latency ``LAT_H``; row groups end at least two cycles apart, since
+  ``K`` >= 2.
+* A down beat reads its store word ``LAT_RD`` cycles after it arrives and
+  writes it at most 8 cycles after that read. A drain read uses the same
+  read slot (``LAT_RD`` cycles after ``cmd_drain``), and its data leaves on
+  ``psum_data`` a fixed ``LAT_DRAIN`` cycles after ``cmd_drain``.
+* The top never sends a down beat with ``cmd_first = 0`` (which reads) and
+  a drain read in the same cycle, and it issues two accesses to the same
+  output at least 9 cycles apart. A read in the same cycle as a write to
+  the same word returns the word as it was before the write.
+
+Scoreboard rules
+~~~~~~~~~~~~~~~~
+
+A beat is accepted at the ``wt_*`` port only when all of these hold:
+
+#. The token's activation buffer is fully loaded (its first beat).
+#. For ``DN(j, 0)``: chunk ``j``'s requantized block is ready.
+#. For ``DN(0, n)``: the previous token's partial-sum beat ``n`` has been
+   accepted at ``psum_*`` (``DN(0)`` writes without reading), or the
+   previous token had fewer than ``n+1`` beats.
+#. For ``DN(j, 0)`` with ``j`` >= 1 and ``O/16`` < 9: at least 9 cycles
+   have passed since ``DN(j-1)``'s last beat, so that no output is read
+   before its previous sum is written.
+
+Drain reads of a token are issued in order, ``n`` ascending, each at least
+9 cycles after ``DN(C-1, n)``, only in cycles without a reading down beat,
+and only with space reserved in the collector. Tokens drain in order.
+
+The engine keeps four token descriptors (the shape ``D``, ``I``, ``O`` and
+the buffer), because four tokens can be live at once: one draining, one
+running, one loaded and one loading. A descriptor is taken when the
+token's first activation beat is accepted, and freed when its last
+partial-sum beat is accepted. A buffer is free for the next load once its
+token's last gate/up beat has been accepted.
+
+Chunk hand-off and waits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off runs from the h-buffer write of a chunk's last word to that
+chunk's block at the lane inputs. It must take at most 14 cycles when no
+bank conflict delays it. The wait latency ``L`` is counted from the
+acceptance of a chunk's last gate/up beat to the first cycle in which its
+first down beat can be accepted. Before ``DN(j)`` the stream carries ``D/8``
+beats (``GU(j+1)``) for ``j = 0``, ``D/8 + O/16`` for ``0 < j < C-1``, and
+``O/16`` for ``j = C-1`` (all of ``L`` when ``C = 1``). A chunk waits
+``L`` minus those beats where that is positive. For the shard every wait
+is zero.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only functional clock (``core_clk``, 680 ps in ``func``,
+10 ns in ``shift``). ``rst_n`` is asserted asynchronously into
+``reset_sync``; the ports close at the first clock edge after it falls and
+the logic is reset from the next edge, so no port accepts a transfer while
+the logic behind it is in reset. After release the units leave reset first,
+then the slices, then the ports open. ASAP7 scan flops have no asynchronous
+reset, so every other flop uses a synchronous reset or none. Datapath
+registers have no reset.
+
+Modes are ``func`` and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1).
+Clock gates (``clock_gate``, an ICG with its test enable on ``scan_en``),
+SRAMs (``sram_*``) and the synchronizer (``reset_sync``) sit behind
+wrappers.
