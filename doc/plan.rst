@@ -49,10 +49,14 @@ beats, which must take at most 22,149 cycles (3% over one beat a cycle).
 Number formats
 --------------
 
-All rounding is round to nearest, ties to even (RNE). No value inside the
-engine is ever subnormal: FP32 and BF16 results below the smallest normal
-number are flushed to +0. Every zero result is +0. The canonical NaN is
-0x7FC00000 in FP32 and 0x7FC0 in BF16.
+All rounding is round to nearest, ties to even (RNE). The significand is
+rounded first with no limit on the exponent, and the range is checked on the
+rounded value, so a value that rounds up to 2^-126 is kept and one that
+rounds up to 2^128 becomes infinity. No value inside the engine is ever
+subnormal: FP32 and BF16 results below the smallest normal number are
+flushed to +0, and a subnormal or negative-zero input reads as +0. Every
+zero result is +0. Any NaN input gives the canonical NaN, 0x7FC00000 in FP32
+and 0x7FC0 in BF16.
 
 Element codes
 ~~~~~~~~~~~~~
@@ -142,6 +146,10 @@ The requantizer turns the 32 BF16 values ``b_0`` to ``b_31`` of chunk
 #. Element ``i`` is ``|b_i| * 2^(127 - X)`` rounded (RNE) onto the E4M3
    grid (steps of 2^-9 below 2^-6, three mantissa bits above), then
    clamped to 448, with the sign of ``b_i``. A zero magnitude is code 0x00.
+
+Because the scale puts the largest element between 256 and 512 before
+rounding, an element above 448 is clamped, with an error of up to 12%. This
+follows the usual MX conversion, which saturates rather than rescales.
 
 The block is laid out like an activation beat: element ``i`` in bits
 ``[8i+7:8i]`` and the scale in bits ``[263:256]``.
