@@ -320,6 +320,27 @@ relies on:
   writes it at most 8 cycles after that read. A drain read uses the same
   read slot (``LAT_RD`` cycles after ``cmd_drain``), and its data leaves on
   ``psum_data`` a fixed ``LAT_DRAIN`` cycles after ``cmd_drain``.
+* The latencies are fixed as follows, counted at the slice pins.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - latency
+       - cycles
+       - from, to
+     * - ``LAT_H``
+       - 30
+       - ``cmd_last`` gate/up beat to ``h_valid``
+     * - ``LAT_RD``
+       - 7
+       - down beat or ``cmd_drain`` to the store's read
+     * - store write
+       - 6
+       - the read to the masked write of the same beat
+     * - ``LAT_DRAIN``
+       - 10
+       - ``cmd_drain`` to ``psum_valid``
+
 * The top never sends a down beat with ``cmd_first = 0`` (which reads) and
   a drain read in the same cycle, and it issues two accesses to the same
   output at least 9 cycles apart. A read in the same cycle as a write to
