@@ -1,0 +1,34 @@
+include = "signoff/mlp_engine.limits.toml"
+design = "designs/mlp_engine.json"
+patience = 4
+
+[files]
+synth = "build/mlp_engine/synth.v"
+def = "build/mlp_engine/final.def"
+gds = "build/mlp_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/mlp_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mlp_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"

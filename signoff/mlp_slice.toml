@@ -1,0 +1,26 @@
+include = "signoff/mlp_slice.limits.toml"
+design = "designs/mlp_slice.json"
+patience = 3
+
+[files]
+synth = "build/mlp_slice/synth.v"
+def = "build/mlp_slice/final.def"
+gds = "build/mlp_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/mlp_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mlp_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
