@@ -173,7 +173,7 @@ module mlp_slice #(
   end
 
   // Check the fixed latencies
-  assert property (@(posedge clk) disable iff (!reset_n) $past(cmd_valid & ~cmd_down & cmd_last, LAT_H) |-> h_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) $past(cmd_drain, LAT_DRAIN) |-> psum_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) h_valid |-> $past(cmd_valid & ~cmd_down & cmd_last, LAT_H));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) psum_valid |-> $past(cmd_drain, LAT_DRAIN));
 
 endmodule

@@ -43,7 +43,7 @@ module psum_store (
   );
 
   // Check that no drain meets a reading down beat
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_down & drain_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_down & drain_valid));
 
   // Wait for the read data
   logic        update_valid;

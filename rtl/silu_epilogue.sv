@@ -28,7 +28,7 @@ module silu_epilogue (
   assign h_valid = row_stage[8];
 
   // Check the row spacing
-  assert property (@(posedge clk) disable iff (!rst_n) row_valid |=> !row_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_valid |=> !row_valid);
 
   // Hold pair 1 for one cycle
   logic [31:0] gate1_held;
