@@ -376,13 +376,22 @@ Chunk hand-off and waits
 
 The hand-off runs from the h-buffer write of a chunk's last word to that
 chunk's block at the lane inputs. It must take at most 14 cycles when no
-bank conflict delays it. The wait latency ``L`` is counted from the
-acceptance of a chunk's last gate/up beat to the first cycle in which its
-first down beat can be accepted. Before ``DN(j)`` the stream carries ``D/8``
-beats (``GU(j+1)``) for ``j = 0``, ``D/8 + O/16`` for ``0 < j < C-1``, and
-``O/16`` for ``j = C-1`` (all of ``L`` when ``C = 1``). A chunk waits
-``L`` minus those beats where that is positive. For the shard every wait
-is zero.
+bank conflict delays it.
+
+The wait latency ``L`` is counted from the acceptance of a chunk's last
+gate/up beat to the first cycle in which its first down beat can be
+accepted. It is the lane's row latency, the epilogue, the h staging and
+the hand-off together, and it is exactly ``L_WAIT`` cycles (see the table
+of constants below). ``DN(j, 0)`` is accepted no sooner than ``L`` cycles
+after ``GU(j)``'s last beat. With the source never idle, the stream
+carries ``D/8`` beats (``GU(j+1)``) between the two for ``j = 0``,
+``O/16 + D/8`` for ``0 < j < C-1`` and ``O/16`` for ``j = C-1``, none when
+``C = 1``, and the stall before ``DN(j)`` is ``L`` minus the cycles that
+have passed since ``GU(j)``'s last beat, where that is positive. Those
+cycles include the stalls before earlier chunks, so the waits of
+consecutive chunks overlap and the total is less than the sum of
+per-chunk differences. For the required shard at least 768 beats lie
+between, and no chunk waits.
 
 Clocks, resets and modes
 ------------------------
