@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=extremes",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
