@@ -1,0 +1,177 @@
+# Grimstad-MLP implementation
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_LIB = flow/lib
+
+BUILD ?= build
+SLICE_DIR ?= $(BUILD)/mlp_slice
+ENGINE_DIR ?= $(BUILD)/mlp_engine
+RTL ?= $(sort $(wildcard rtl/*.sv))
+ABSTRACT_STAGE ?= place
+PICTURE_WIDTH ?= 800
+
+# Slice units kept as modules, so that their cells carry the unit's path
+SLICE_UNITS ?= dot_lane psum_store silu_epilogue
+
+FLOW_COMMON = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/lib/scan.tcl $(TOOL_FILES)
+SLICE_SDC = flow/mlp_slice/func.sdc flow/mlp_slice/shift.sdc
+ENGINE_SDC = flow/mlp_engine/func.sdc flow/mlp_engine/shift.sdc
+
+# Content stamps
+# A stage reruns only when the content of its inputs changes. Its stamp
+# lists their checksums and is rewritten only when the list differs, so
+# the stamp's date moves only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE all slice engine checks pictures record record-slice record-engine clean-slice clean-engine
+.PHONY: $(foreach level,slice engine,$(foreach stage,synth floorplan pdn place cts route eco,$(level)-$(stage)))
+
+all: slice engine
+
+# Slice synthesis
+$(SLICE_DIR)/synth.inputs: $(RTL) $(SLICE_SDC) $(TOOL_FILES) flow/lib/platform.tcl FORCE
+	$(stamp)
+
+$(SLICE_DIR)/synth.v: export DESIGN = mlp_slice
+$(SLICE_DIR)/synth.v: export SYNTH_RTL = $(RTL)
+$(SLICE_DIR)/synth.v: export SYNTH_SDC = flow/mlp_slice/func.sdc
+$(SLICE_DIR)/synth.v: export SYNTH_KEEP = $(SLICE_UNITS)
+$(SLICE_DIR)/synth.v: export SYNTH_BLACKBOX =
+$(SLICE_DIR)/synth.v: export SYNTH_EXTRA_LIBS =
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.inputs
+	@echo "synthesizing mlp_slice"
+	@mkdir -p $(SLICE_DIR)/logs
+	$(call synthesize,$@,$(SLICE_DIR)/synth,$(SLICE_DIR)/logs/synth.log)
+
+slice-synth: $(SLICE_DIR)/synth.v
+
+# Slice layout stages
+# Each stage reads the one before it and writes its .odb, .def and .v.
+SLICE_RUN = env BUILD_DIR=$(SLICE_DIR) NETLIST=$(SLICE_DIR)/synth.v
+SLICE_FLOW = flow/mlp_slice/setup.tcl $(SLICE_SDC) $(FLOW_COMMON)
+
+$(SLICE_DIR)/floorplan.inputs: $(SLICE_DIR)/synth.v flow/mlp_slice/floorplan.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/floorplan.odb flow/mlp_slice/pdn.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/place.inputs: $(SLICE_DIR)/pdn.odb flow/mlp_slice/place.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/cts.inputs: $(SLICE_DIR)/place.odb flow/mlp_slice/clock.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/route.inputs: $(SLICE_DIR)/cts.odb flow/mlp_slice/route.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb flow/mlp_slice/eco.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.inputs
+	@echo "running mlp_slice $*"
+	$(SLICE_RUN) $(call place_and_route,flow/mlp_slice/$(subst cts,clock,$*).tcl,$(SLICE_DIR)/logs/$*.log)
+
+slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco: slice-%: $(SLICE_DIR)/%.odb
+
+# Slice views for the top
+# The top places the slice from its abstract and times it from one
+# Liberty model a corner, each written in a session of its own.
+SLICE_VIEWS = $(SLICE_DIR)/views/mlp_slice.lef $(SLICE_DIR)/views/mlp_slice_slow.lib \
+  $(SLICE_DIR)/views/mlp_slice_typical.lib $(SLICE_DIR)/views/mlp_slice_fast.lib
+
+$(SLICE_DIR)/views.inputs: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb flow/mlp_slice/abstract.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE_DIR)/views/mlp_slice.lef: $(SLICE_DIR)/views.inputs
+	@echo "writing mlp_slice views from $(ABSTRACT_STAGE)"
+	@mkdir -p $(SLICE_DIR)/views
+	$(SLICE_RUN) VIEW_STAGE=$(ABSTRACT_STAGE) VIEW=abstract $(call place_and_route,flow/mlp_slice/abstract.tcl,$(SLICE_DIR)/logs/abstract.log)
+	$(SLICE_RUN) VIEW_STAGE=$(ABSTRACT_STAGE) VIEW=slow $(call place_and_route,flow/mlp_slice/abstract.tcl,$(SLICE_DIR)/logs/view_slow.log)
+	$(SLICE_RUN) VIEW_STAGE=$(ABSTRACT_STAGE) VIEW=typical $(call place_and_route,flow/mlp_slice/abstract.tcl,$(SLICE_DIR)/logs/view_typical.log)
+	$(SLICE_RUN) VIEW_STAGE=$(ABSTRACT_STAGE) VIEW=fast $(call place_and_route,flow/mlp_slice/abstract.tcl,$(SLICE_DIR)/logs/view_fast.log)
+
+$(filter %.lib,$(SLICE_VIEWS)): $(SLICE_DIR)/views/mlp_slice.lef
+
+slice-views: $(SLICE_VIEWS)
+slice: slice-place slice-views
+
+# Top synthesis
+# The slice is a black box here, and the top links to its views later.
+$(ENGINE_DIR)/synth.inputs: $(RTL) $(ENGINE_SDC) $(TOOL_FILES) flow/lib/platform.tcl FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/synth.v: export DESIGN = mlp_engine
+$(ENGINE_DIR)/synth.v: export SYNTH_RTL = $(RTL)
+$(ENGINE_DIR)/synth.v: export SYNTH_SDC = flow/mlp_engine/func.sdc
+$(ENGINE_DIR)/synth.v: export SYNTH_KEEP =
+$(ENGINE_DIR)/synth.v: export SYNTH_BLACKBOX = mlp_slice
+$(ENGINE_DIR)/synth.v: export SYNTH_EXTRA_LIBS =
+$(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.inputs
+	@echo "synthesizing mlp_engine"
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(call synthesize,$@,$(ENGINE_DIR)/synth,$(ENGINE_DIR)/logs/synth.log)
+
+engine-synth: $(ENGINE_DIR)/synth.v
+
+# Top layout stages
+ENGINE_RUN = env BUILD_DIR=$(ENGINE_DIR) NETLIST=$(ENGINE_DIR)/synth.v SLICE_VIEWS=$(SLICE_DIR)/views
+ENGINE_FLOW = flow/mlp_engine/setup.tcl $(ENGINE_SDC) $(FLOW_COMMON) flow/lib/pins.tcl
+
+$(ENGINE_DIR)/floorplan.inputs: $(ENGINE_DIR)/synth.v $(SLICE_VIEWS) flow/mlp_engine/floorplan.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/pdn.inputs: $(ENGINE_DIR)/floorplan.odb flow/mlp_engine/pdn.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/pdn.odb flow/mlp_engine/place.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb flow/mlp_engine/clock.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb flow/mlp_engine/route.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/route.odb flow/mlp_engine/eco.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/%.odb: $(ENGINE_DIR)/%.inputs
+	@echo "running mlp_engine $*"
+	$(ENGINE_RUN) $(call place_and_route,flow/mlp_engine/$(subst cts,clock,$*).tcl,$(ENGINE_DIR)/logs/$*.log)
+
+engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco: engine-%: $(ENGINE_DIR)/%.odb
+
+engine: engine-place
+
+# Checks of the placed layouts
+checks: $(SLICE_DIR)/place.odb $(ENGINE_DIR)/place.odb
+	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/place.def
+	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/place.def --lef $(SLICE_DIR)/views/mlp_slice.lef
+	python3 flow/checks/vt_share.py $(SLICE_DIR)/place.def $(ENGINE_DIR)/place.def
+
+# Pictures for the run records
+PICTURE = env PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+
+runs/mlp_slice_place.png: $(SLICE_DIR)/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(SLICE_DIR)/place.def PICTURE_FILE=$@ PICTURE_LEFS= \
+	  PICTURE_GROUPS='*lane??0??.* *lane??1??.* *lane??2??.* *lane??3??.* *u_epilogue*' $(PICTURE) > $(SLICE_DIR)/logs/picture.log 2>&1
+
+runs/mlp_engine_place.png: $(ENGINE_DIR)/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(ENGINE_DIR)/place.def PICTURE_FILE=$@ PICTURE_LEFS=$(SLICE_DIR)/views/mlp_slice.lef \
+	  PICTURE_GROUPS='u_slice* u_weight_ingress.* u_activation_* u_h_buffer.* u_requantizer.* u_psum_collector.* u_scoreboard.*' $(PICTURE) > $(ENGINE_DIR)/logs/picture.log 2>&1
+
+pictures: runs/mlp_slice_place.png runs/mlp_engine_place.png
+
+# Run table
+# STAGE names the stage whose figures go into runs/runs.csv.
+STAGE ?= place
+record: record-slice record-engine
+
+record-slice:
+	tclsh flow/lib/record.tcl runs/runs.csv mlp_slice $(SLICE_DIR)/$(STAGE).metrics
+
+record-engine:
+	tclsh flow/lib/record.tcl runs/runs.csv mlp_engine $(ENGINE_DIR)/$(STAGE).metrics
+
+clean-slice:
+	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/*.inputs $(SLICE_DIR)/views
+
+clean-engine:
+	rm -rf $(ENGINE_DIR)/*.odb $(ENGINE_DIR)/*.def $(ENGINE_DIR)/*.v $(ENGINE_DIR)/*.inputs

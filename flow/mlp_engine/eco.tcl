@@ -1,0 +1,29 @@
+# Engine timing change on the routed layout
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage route
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+dict for {mode sdc} $sdc_files {
+  read_sdc -mode $mode $sdc
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $build_dir/route.spef
+
+# Repair on the extracted wires
+# The fillers come out first so that new cells find room, and only nets
+# whose pins moved or changed are routed again.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_drc.rpt
+filler_placement $filler_cells
+global_connect
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+write_spef $build_dir/eco.spef
+report_stage eco
+save_stage eco

@@ -1,0 +1,44 @@
+# Engine power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage floorplan
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# The top's rows get M1 and M2 rails with M5 and M6 straps as in the
+# slices, which stop at the slices' edges. M8 and M9 straps cover the
+# whole die and are the top's supply pins. M7 carries no straps, since
+# it is the only signal layer over the slices.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The V6 cuts keep the deck's 45 nm spacing only at this pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The V8 cuts need the wider pitch for the GDS.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices
+# Each slice's M6 straps meet the M9 straps in stacks four cuts wide, so
+# that the stacks leave most M7 tracks under M9 to the signal trunks.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
+
+# Join the memories
+# Their supply pins are M4 bars, which the M5 straps cross.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $bank_master $code_master $scale_master] -halo 1
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+save_stage pdn
