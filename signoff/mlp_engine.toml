@@ -32,3 +32,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[macro]]
+name = "mlp_slice"
+lef = "build/mlp_slice/views/mlp_slice.lef"
+gds = "build/mlp_slice/final.gds"
+lib = { slow = "build/mlp_slice/views/mlp_slice_slow.lib", typical = "build/mlp_slice/views/mlp_slice_typical.lib", fast = "build/mlp_slice/views/mlp_slice_fast.lib" }
+
+# Ports without a budget of the specification: the clock, the reset and scan
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

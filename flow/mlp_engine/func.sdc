@@ -67,9 +67,10 @@ set_output_delay {*}$outside -max 370 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chain ends
-# The chain ports carry nothing in functional use, so they leave the
-# whole period to the wires that join the slices' chains to the south edge.
-set_input_delay {*}$outside -max 0 $scan_inputs
+# The chain ports carry nothing in functional use, but the tile's test
+# controller drives and samples them from core-clock registers, so they
+# keep the 300 ps that the shift mode gives them.
+set_input_delay {*}$outside -max 300 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
