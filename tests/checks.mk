@@ -1,0 +1,42 @@
+# Netlist, scan and reset checks
+
+FAULTS_DIR = $(BUILD)/checks/faults
+
+.PHONY: equivalence scan-shift reset-xcheck fault-checks
+
+# Prove each level's last netlist against the RTL
+# The levels run one after the other, and both run when the first fails.
+equivalence:
+	@status=0; \
+	for level in mlp_slice mlp_engine; do tools/equivalence.sh $$level || status=1; done; \
+	exit $$status
+
+# Shift through every chain of both levels
+scan-shift:
+	@status=0; \
+	for level in mlp_slice mlp_engine; do tools/scan_shift.sh $$level || status=1; done; \
+	exit $$status
+
+# Look for unknown outputs of the engine around reset
+reset-xcheck:
+	tools/reset_xcheck.sh
+
+# Run each check on a spoiled input
+# The slice netlist gets one gate changed and one flop of chain 0 left
+# out, and a copy of the RTL resets reg_ack to x. Each check must fail for
+# the planted reason, which means something only where the same check
+# passes on the real input.
+fault-checks:
+	@mkdir -p $(FAULTS_DIR)
+	python3 tests/cases/make_faults.py gate $(SLICE_DIR)/place.v $(FAULTS_DIR)/slice_gate.v
+	python3 tests/cases/make_faults.py chain $(SLICE_DIR)/place.v $(SLICE_DIR)/scan_chains.txt $(FAULTS_DIR)/slice_chain.v
+	python3 tests/cases/make_faults.py reset rtl $(FAULTS_DIR)/rtl
+	@status=0; \
+	CHECKS_DIR=$(FAULTS_DIR) tools/equivalence.sh mlp_slice $(FAULTS_DIR)/slice_gate.v | tee $(FAULTS_DIR)/equivalence.log; \
+	grep -q 'FAIL, not equivalent' $(FAULTS_DIR)/equivalence.log || { echo "fault-checks: equivalence missed the changed gate"; status=1; }; \
+	CHECKS_DIR=$(FAULTS_DIR) tools/scan_shift.sh mlp_slice $(FAULTS_DIR)/slice_chain.v | tee $(FAULTS_DIR)/scan_shift.log; \
+	grep -q 'chain 0: FAIL' $(FAULTS_DIR)/scan_shift.log || { echo "fault-checks: scan-shift missed the skipped flop"; status=1; }; \
+	CHECKS_DIR=$(FAULTS_DIR) tools/reset_xcheck.sh $(FAULTS_DIR)/rtl | tee $(FAULTS_DIR)/reset_xcheck.log; \
+	grep -q 'reg_ack is unknown' $(FAULTS_DIR)/reset_xcheck.log || { echo "fault-checks: reset-xcheck missed the unknown reg_ack"; status=1; }; \
+	[ $$status -eq 0 ] && echo "fault-checks: each check failed on its spoiled input"; \
+	exit $$status
