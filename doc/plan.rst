@@ -393,6 +393,115 @@ consecutive chunks overlap and the total is less than the sum of
 per-chunk differences. For the required shard at least 768 beats lie
 between, and no chunk waits.
 
+Floorplan
+---------
+
+The die is a near-square rectangle of 315.792 x 312.66 um. Four slices sit
+2 x 2 above and below a central east-west spine that holds the top's logic
+and its 13 macros. The north strip takes the weight and activation ports,
+which face the router, and the south strip the partial-sum and register
+ports and the clock entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - north strip
+     - 315.792 x 5.4
+     - input port registers of ``wt_*`` and ``act_*``
+   * - slices 0 and 1
+     - 152.928 x 103.68 each, 9.936 apart
+     - R0, pins on their south edge
+   * - spine
+     - 315.792 x 94.5
+     - 13 macros in a central band, the top's logic above and below
+   * - slices 2 and 3
+     - 152.928 x 103.68 each
+     - mirrored about the x axis (MX), pins on their north edge
+   * - south strip
+     - 315.792 x 5.4
+     - partial-sum and register ports, clock and reset entry
+
+Sizes
+~~~~~
+
+The slice outline holds its cells and macros at 66% utilization. After the
+scan swap a slice has 9,327 um2 of cells and 1,124 um2 of macros (four
+register files of 8.36 x 33.6 um), so it needs 15,834 um2. Its width is a
+multiple of 0.432 um (the common multiple of the M3 and M5 pitches and the
+site) and its height a multiple of 2.16 um (an even number of 0.27 um
+rows), and every copy is placed on that grid so that the pins of all four
+copies land on the top's tracks.
+
+The spine is sized for the top's cells after placement at about 60% of
+its rows. The top's cells are planned at 11,000 um2 after the scan swap,
+repair and the clock tree, which needs 18,300 um2 of rows, and the macros
+with their halos take 11,500 um2. Over the die width that is a spine of
+94.5 um (175 rows). A square die then fixes the slice at 152.928 x
+103.68 um. The channels between the slices and between a slice and the
+spine are plain and 9.936 um or less.
+
+Slice
+~~~~~
+
+Four lane columns run away from the spine edge, lanes 0 and 1 west of the
+epilogue and lanes 2 and 3 east of it. The edge registers line the pin
+edge. Each partial-sum register file stands at the outer end of its
+lane's column with its pins (left edge, M4) facing the logic, and an
+area beside each is left free for the later change to the store. The
+slice routes on M1 to M6, with its pins on M3 and M5 on the spine edge.
+
+Spine
+~~~~~
+
+The activation code macros (two stacked a column) and the scale file sit
+at the centre beside the broadcast registers. The h banks go two west and
+two east. Every macro turns its pins toward the centre and faces a channel
+of at least 5 um. The weight ingress registers of slices 0 and 2 lie in
+the west half and those of slices 1 and 3 in the east half, under their
+slices' pins. The weight pins on the north edge stand at the x of the
+slice pin that each bit feeds.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The top routes on M1 to M7. Over the slices it has only M7, which is
+vertical, so the north inputs reach the spine as an M7 trunk over slices 0
+and 1 and the partial sums leave over slices 2 and 3. M8 and M9 carry
+power only.
+
+Power
+~~~~~
+
+The slices have M1 and M2 rails and M5 and M6 straps, with their supply
+pins on M6. The top has its own rails and straps in the spine and strips,
+M8 horizontal and M9 vertical straps, and reaches the slices' M6 pins from
+M9 by via stacks. M7 carries no straps. The static drop budget of 3% per
+rail is shared as 1% inside a slice and 2% at the top, because the drops
+of the two levels add. The macro power estimates are 3 mW for each 128x64
+macro and 5 mW for each 64x256 macro.
+
+Clock
+~~~~~
+
+``clk`` enters at the south centre and runs up the channel between slices
+2 and 3 to the spine centre. The top's tree feeds the top's registers and
+macros and the four slice clock pins at the centre of each slice's pin
+edge. Each slice builds its own tree from its pin. The top balances its
+registers against the slices' insertion delay, so that the paths across
+the slice boundary close in flat timing.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Every path across the slice boundary runs from a register on one side to
+a register on the other. Of its 680 ps, the top takes 300 ps for its
+register, the wire across the channel and the skew between the two trees,
+and the slice keeps 380 ps for the wire from its pin to its edge register.
+The slice's constraints give each input and output 300 ps outside.
+
 Clocks, resets and modes
 ------------------------
 
