@@ -35,40 +35,34 @@ module mlp_engine (
   );
 
   // Release the units, then the slices, then the ports
-  logic abort_next;
+  // The port registers take the open flags' next values, so that every
+  // output comes straight from a register and the ports still close at
+  // the first edge after rst_n falls. The register port acts on a request
+  // a cycle after sampling it, so it opens one edge after the ready
+  // registers and serves first the request that waits at the opening edge.
+  logic abort;
   logic unit_rst_n;
   logic unit_settled;
+  logic port_settled;
   logic token_rst_n;
   logic slice_rst_n;
   logic port_open;
+  logic port_open_next;
   logic stream_open;
+  logic stream_open_next;
+
+  assign port_open_next = sync_rst_n & port_settled;
+  assign stream_open_next = sync_rst_n & slice_rst_n & ~abort;
 
   always_ff @(posedge clk) begin
     unit_rst_n <= sync_rst_n;
     unit_settled <= sync_rst_n & unit_rst_n;
-    token_rst_n <= sync_rst_n & ~abort_next;
+    port_settled <= sync_rst_n & unit_settled;
+    token_rst_n <= sync_rst_n & ~abort;
     slice_rst_n <= sync_rst_n & token_rst_n;
-    port_open <= sync_rst_n & unit_settled;
-    stream_open <= sync_rst_n & slice_rst_n & ~abort_next;
+    port_open <= port_open_next;
+    stream_open <= stream_open_next;
   end
-
-  // Gate the ports with registered flags
-  // Gating with the reset itself would change the outputs between edges.
-  logic wt_ready_early;
-  logic act_ready_early;
-  logic psum_valid_early;
-  logic reg_ack_early;
-  logic wt_accept;
-  logic act_accept;
-  logic psum_taken;
-
-  assign wt_ready = wt_ready_early & stream_open;
-  assign act_ready = act_ready_early & stream_open;
-  assign psum_valid = psum_valid_early & stream_open;
-  assign reg_ack = reg_ack_early & port_open;
-  assign wt_accept = wt_valid & wt_ready;
-  assign act_accept = act_valid & act_ready;
-  assign psum_taken = psum_valid & psum_ready;
 
   // Registers
   logic       token_running;
@@ -87,11 +81,12 @@ module mlp_engine (
     .clk            (clk),
     .rst_n          (unit_rst_n),
     .port_open      (port_open),
+    .port_open_next (port_open_next),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack_early),
+    .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .token_running  (token_running),
     .buffers_loaded (buffers_loaded),
@@ -104,10 +99,32 @@ module mlp_engine (
     .shape_blocks   (shape_blocks),
     .shape_chunks   (shape_chunks),
     .shape_beats    (shape_beats),
-    .abort_next     (abort_next)
+    .abort          (abort)
+  );
+
+  // Weight ingress
+  logic              wt_ready_copy;
+  logic              act_ready_copy;
+  logic [3:0][543:0] slice_weight;
+  logic              beat_accept;
+  logic              beat_stall;
+  logic              cmd_valid;
+
+  weight_ingress u_weight_ingress (
+    .clk          (clk),
+    .rst_n        (token_rst_n),
+    .wt_valid     (wt_valid),
+    .wt_data      (wt_data),
+    .wt_ready     (wt_ready_copy),
+    .stream_open  (stream_open),
+    .slice_weight (slice_weight),
+    .beat_accept  (beat_accept),
+    .beat_stall   (beat_stall),
+    .cmd_valid    (cmd_valid)
   );
 
   // Scoreboard
+  logic       load_accept;
   logic       load_buffer;
   logic [6:0] load_address;
   logic       fetch_valid;
@@ -115,7 +132,7 @@ module mlp_engine (
   logic [6:0] fetch_address;
   logic       fetch_issue;
   logic       block_pop;
-  logic [1:0] block_count;
+  logic [2:0] block_count;
   logic       chunk_ready_current;
   logic       chunk_ready_following;
   logic       chunk_release;
@@ -124,8 +141,10 @@ module mlp_engine (
   logic       drain_issue;
   logic       drain_space;
   logic       drain_busy;
+  logic       psum_taken;
   logic       broadcast_down;
-  logic       cmd_valid;
+  logic       broadcast_second;
+  logic       broadcast_following;
   logic       cmd_down;
   logic       cmd_first;
   logic       cmd_last;
@@ -139,12 +158,14 @@ module mlp_engine (
     .shape_blocks          (shape_blocks),
     .shape_chunks          (shape_chunks),
     .shape_beats           (shape_beats),
-    .stream_open           (stream_open),
-    .wt_valid              (wt_valid),
-    .wt_accept             (wt_accept),
-    .wt_ready              (wt_ready_early),
-    .act_accept            (act_accept),
-    .act_ready             (act_ready_early),
+    .open_next             (stream_open_next),
+    .beat_accept           (beat_accept),
+    .beat_stall            (beat_stall),
+    .wt_ready              (wt_ready),
+    .wt_ready_copy         (wt_ready_copy),
+    .load_accept           (load_accept),
+    .act_ready             (act_ready),
+    .act_ready_copy        (act_ready_copy),
     .load_buffer           (load_buffer),
     .load_address          (load_address),
     .fetch_valid           (fetch_valid),
@@ -163,7 +184,8 @@ module mlp_engine (
     .drain_busy            (drain_busy),
     .psum_taken            (psum_taken),
     .broadcast_down        (broadcast_down),
-    .cmd_valid             (cmd_valid),
+    .broadcast_second      (broadcast_second),
+    .broadcast_following   (broadcast_following),
     .cmd_down              (cmd_down),
     .cmd_first             (cmd_first),
     .cmd_last              (cmd_last),
@@ -180,32 +202,27 @@ module mlp_engine (
     .stall_load            (stall_load)
   );
 
-  // Weight ingress
-  logic [3:0][543:0] slice_weight;
-
-  weight_ingress u_weight_ingress (
-    .clk          (clk),
-    .wt_data      (wt_data),
-    .slice_weight (slice_weight)
-  );
-
   // Activation buffers
-  logic [263:0] buffer_block;
+  logic [263:0] block_head;
+  logic [263:0] block_second;
 
   activation_buffer u_activation_buffer (
     .clk           (clk),
     .rst_n         (token_rst_n),
-    .load_write    (act_accept),
+    .act_valid     (act_valid),
+    .act_data      (act_data),
+    .act_ready     (act_ready_copy),
+    .load_accept   (load_accept),
     .load_buffer   (load_buffer),
     .load_address  (load_address),
-    .load_data     (act_data),
     .fetch_valid   (fetch_valid),
     .fetch_buffer  (fetch_buffer),
     .fetch_address (fetch_address),
     .fetch_issue   (fetch_issue),
     .block_pop     (block_pop),
     .block_count   (block_count),
-    .block_data    (buffer_block)
+    .block_head    (block_head),
+    .block_second  (block_second)
   );
 
   // h buffer
@@ -232,7 +249,8 @@ module mlp_engine (
   );
 
   // Requantizer
-  logic [263:0] requantized_block;
+  logic [263:0] requantized_current;
+  logic [263:0] requantized_following;
 
   requantizer u_requantizer (
     .clk               (clk),
@@ -245,18 +263,23 @@ module mlp_engine (
     .block_release     (chunk_release),
     .ready_current     (chunk_ready_current),
     .ready_following   (chunk_ready_following),
-    .block_current     (requantized_block)
+    .block_current     (requantized_current),
+    .block_following   (requantized_following)
   );
 
-  // Broadcast
-  logic [263:0] broadcast_block;
+  // Broadcast, one copy for each slice pair
+  logic [1:0][263:0] broadcast_block;
 
   activation_broadcast u_activation_broadcast (
-    .clk               (clk),
-    .select_down       (broadcast_down),
-    .buffer_block      (buffer_block),
-    .requantized_block (requantized_block),
-    .act_data          (broadcast_block)
+    .clk              (clk),
+    .select_down      (broadcast_down),
+    .select_second    (broadcast_second),
+    .select_following (broadcast_following),
+    .block_head       (block_head),
+    .block_second     (block_second),
+    .block_current    (requantized_current),
+    .block_following  (requantized_following),
+    .act_data         (broadcast_block)
   );
 
   // Collector
@@ -266,14 +289,16 @@ module mlp_engine (
   psum_collector u_psum_collector (
     .clk         (clk),
     .rst_n       (token_rst_n),
+    .open_next   (stream_open_next),
     .slice_valid (slice_psum_valid[0]),
     .slice_data  (slice_psum_data),
     .drain_issue (drain_issue),
     .drain_space (drain_space),
     .drain_busy  (drain_busy),
-    .psum_taken  (psum_taken),
-    .psum_valid  (psum_valid_early),
-    .psum_data   (psum_data)
+    .psum_ready  (psum_ready),
+    .psum_valid  (psum_valid),
+    .psum_data   (psum_data),
+    .psum_taken  (psum_taken)
   );
 
   // Slices
@@ -281,7 +306,7 @@ module mlp_engine (
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .wt_data        (slice_weight[0]),
-    .act_data       (broadcast_block),
+    .act_data       (broadcast_block[0]),
     .cmd_valid      (cmd_valid),
     .cmd_down       (cmd_down),
     .cmd_first      (cmd_first),
@@ -303,7 +328,7 @@ module mlp_engine (
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .wt_data        (slice_weight[1]),
-    .act_data       (broadcast_block),
+    .act_data       (broadcast_block[1]),
     .cmd_valid      (cmd_valid),
     .cmd_down       (cmd_down),
     .cmd_first      (cmd_first),
@@ -325,7 +350,7 @@ module mlp_engine (
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .wt_data        (slice_weight[2]),
-    .act_data       (broadcast_block),
+    .act_data       (broadcast_block[0]),
     .cmd_valid      (cmd_valid),
     .cmd_down       (cmd_down),
     .cmd_first      (cmd_first),
@@ -347,7 +372,7 @@ module mlp_engine (
     .clk            (clk),
     .rst_n          (slice_rst_n),
     .wt_data        (slice_weight[3]),
-    .act_data       (broadcast_block),
+    .act_data       (broadcast_block[1]),
     .cmd_valid      (cmd_valid),
     .cmd_down       (cmd_down),
     .cmd_first      (cmd_first),
@@ -373,28 +398,26 @@ module mlp_engine (
   assert property (@(posedge clk) disable iff (!token_rst_n) slice_psum_valid == {4{slice_psum_valid[0]}});
 
   // Bound the chunk hand-off
-  // A chunk whose last h word is written while the stream waits at its
-  // DN(j, 0) must see that beat leave the command register within 12 cycles,
-  // as long as wt_valid stays high and no drain rule holds the beat.
+  // A chunk whose last h word is written while the stream waits on it must
+  // have its DN(j, 0) at the slice pins within 12 cycles, so the wait may
+  // not still be counted 12 edges after the write.
   logic handoff_start;
-  logic handoff_wait;
 
-  assign handoff_start = chunk_valid & u_scoreboard.stream_down & (u_scoreboard.stream_beat == 8'd0) & ~chunk_ready_current & wt_valid;
-  assign handoff_wait = stream_open & wt_valid & u_scoreboard.stream_down & (u_scoreboard.stream_beat == 8'd0) & (wt_ready_early | u_scoreboard.waiting_chunk) & ~(cmd_valid & cmd_down & (cmd_addr == 8'd0));
+  assign handoff_start = (u_h_buffer.bank_write[1] | u_h_buffer.bank_write[3]) & stall_chunk;
 
   assert property (@(posedge clk) disable iff (!token_rst_n)
-    !($past($past(handoff_start, 6), 5) &
-      $past($past(handoff_wait, 6), 5) &
-      $past(handoff_wait, 10) &
-      $past(handoff_wait, 9) &
-      $past(handoff_wait, 8) &
-      $past(handoff_wait, 7) &
-      $past(handoff_wait, 6) &
-      $past(handoff_wait, 5) &
-      $past(handoff_wait, 4) &
-      $past(handoff_wait, 3) &
-      $past(handoff_wait, 2) &
-      $past(handoff_wait, 1) &
-      handoff_wait));
+    !($past(handoff_start, 12) &
+      $past(stall_chunk, 11) &
+      $past(stall_chunk, 10) &
+      $past(stall_chunk, 9) &
+      $past(stall_chunk, 8) &
+      $past(stall_chunk, 7) &
+      $past(stall_chunk, 6) &
+      $past(stall_chunk, 5) &
+      $past(stall_chunk, 4) &
+      $past(stall_chunk, 3) &
+      $past(stall_chunk, 2) &
+      $past(stall_chunk, 1) &
+      stall_chunk));
 
 endmodule

@@ -3,107 +3,141 @@
 module psum_collector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         open_next,
   input  logic         slice_valid,
   input  logic [511:0] slice_data,
   input  logic         drain_issue,
   output logic         drain_space,
   output logic         drain_busy,
-  input  logic         psum_taken,
+  input  logic         psum_ready,
   output logic         psum_valid,
-  output logic [511:0] psum_data
+  output logic [511:0] psum_data,
+  output logic         psum_taken
 );
 
-  localparam int DEPTH = 4;
+  // Depth for one beat a cycle
+  // A drain read's place is free again 14 cycles after it was reserved, one
+  // cycle for the command register, 10 in the slice, one in the queue, one
+  // in the output register and one to see the port's ready. The output
+  // register holds one of the 14 beats and the queue the rest.
+  localparam int DEPTH = 13;
   localparam int CAPACITY = DEPTH + 1;
 
-  // Reserve a place for every drain read until its beat leaves
-  logic [2:0] reserved;
+  // Register the port handshake
+  logic ready_seen;
+  logic valid_seen;
 
-  assign drain_space = (reserved != 3'(CAPACITY)) | psum_taken;
-  assign drain_busy = reserved != '0;
+  always_ff @(posedge clk) begin
+    ready_seen <= psum_ready;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= '0;
+      valid_seen <= 1'b0;
     end else begin
-      reserved <= reserved + {2'd0, drain_issue} - {2'd0, psum_taken};
+      valid_seen <= psum_valid;
     end
   end
 
-  // Register the slice drains on arrival
-  logic         arrival_valid;
-  logic [511:0] arrival_data;
+  assign psum_taken = ready_seen & valid_seen;
+
+  // Reserve a place for every drain read until its beat is known to have left
+  logic [3:0] reserved;
+
+  assign drain_space = (reserved != 4'(CAPACITY)) | psum_taken;
+  assign drain_busy = reserved != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrival_valid <= 1'b0;
+      reserved <= 4'd0;
     end else begin
-      arrival_valid <= slice_valid;
+      reserved <= reserved + {3'd0, drain_issue} - {3'd0, psum_taken};
     end
   end
 
-  always_ff @(posedge clk) begin
-    arrival_data <= slice_data;
-  end
+  // Queue every slice drain in arrival order
+  // The slice's drain registers write the queue beside their pins, so the
+  // path across the slice boundary passes no logic but the write enable.
+  logic [DEPTH-1:0][511:0] entry;
+  logic [3:0]              write_index;
+  logic                    write_lap;
+  logic [3:0]              read_index;
+  logic                    read_lap;
+  logic                    queue_filled;
+  logic                    queue_full;
 
-  // Queue behind the output register
-  logic [3:0][511:0] entry;
-  logic [1:0]  write_index;
-  logic [1:0]  read_index;
-  logic [2:0]  fifo_count;
-  logic                    output_free;
-  logic                    fifo_read;
-  logic                    bypass;
-  logic                    fifo_write;
-
-  assign output_free = ~psum_valid | psum_taken;
-  assign fifo_read = output_free & (fifo_count != '0);
-  assign bypass = output_free & (fifo_count == '0) & arrival_valid;
-  assign fifo_write = arrival_valid & ~bypass;
+  assign queue_filled = {write_lap, write_index} != {read_lap, read_index};
+  assign queue_full = (write_index == read_index) & (write_lap != read_lap);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (fifo_write) begin
-        write_index <= write_index + 2'd1;
+      write_index <= 4'd0;
+      write_lap <= 1'b0;
+    end else if (slice_valid) begin
+      if (write_index == 4'(DEPTH - 1)) begin
+        write_index <= 4'd0;
+        write_lap <= ~write_lap;
+      end else begin
+        write_index <= write_index + 4'd1;
       end
-      if (fifo_read) begin
-        read_index <= read_index + 2'd1;
-      end
-      fifo_count <= fifo_count + {2'd0, fifo_write} - {2'd0, fifo_read};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (fifo_write & (write_index == index[1:0])) begin
-        entry[index] <= arrival_data;
+      if (slice_valid & (write_index == index[3:0])) begin
+        entry[index] <= slice_data;
       end
     end
   end
 
-  // Output register
+  // Select the oldest queued beat
+  logic [511:0] queue_head;
+
+  always_comb begin
+    queue_head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_index == index[3:0]) begin
+        queue_head = entry[index];
+      end
+    end
+  end
+
+  // Load the output register while it is empty or being taken
+  // psum_ready reaches only the enable of the output stage.
+  logic output_load;
+
+  assign output_load = psum_ready | ~psum_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      psum_valid <= 1'b0;
-    end else if (output_free) begin
-      psum_valid <= (fifo_count != '0) | arrival_valid;
+      read_index <= 4'd0;
+      read_lap <= 1'b0;
+    end else if (output_load & queue_filled) begin
+      if (read_index == 4'(DEPTH - 1)) begin
+        read_index <= 4'd0;
+        read_lap <= ~read_lap;
+      end else begin
+        read_index <= read_index + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      psum_data <= entry[read_index];
-    end else if (bypass) begin
-      psum_data <= arrival_data;
+    if (!open_next) begin
+      psum_valid <= 1'b0;
+    end else if (output_load) begin
+      psum_valid <= queue_filled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      psum_data <= queue_head;
     end
   end
 
   // Check the reservation
-  assert property (@(posedge clk) disable iff (!rst_n) fifo_write |-> (fifo_count != 3'(DEPTH)) | fifo_read);
-  assert property (@(posedge clk) disable iff (!rst_n) drain_issue |-> drain_space);
+  assert property (@(posedge clk) disable iff (!rst_n) slice_valid |-> !queue_full);
 
 endmodule

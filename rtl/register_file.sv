@@ -4,6 +4,7 @@ module register_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_open,
+  input  logic        port_open_next,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -21,7 +22,7 @@ module register_file (
   output logic [7:0]  shape_blocks,
   output logic [7:0]  shape_chunks,
   output logic [8:0]  shape_beats,
-  output logic        abort_next
+  output logic        abort
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D4C_5031;
@@ -37,40 +38,42 @@ module register_file (
   localparam logic [13:0] INDEX_STALL_DRAIN = 14'd8;
   localparam logic [13:0] INDEX_STALL_LOAD = 14'd9;
 
-  // Register the request
+  // Register the request at the port
   logic        request_q;
   logic        write_q;
   logic [13:0] index_q;
   logic [31:0] wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_q <= 1'b0;
-    end else begin
-      request_q <= reg_req & port_open;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    request_q <= reg_req;
     write_q <= reg_we;
     index_q <= reg_addr[15:2];
     wdata_q <= reg_wdata;
   end
 
   // Perform each request once, then wait for it to fall
+  // The acknowledge rises two cycles after the access, once the read word
+  // has passed its select register.
+  logic served;
+  logic answered;
+  logic answered_read;
   logic access;
   logic write_access;
 
-  assign access = request_q & ~reg_ack;
+  assign access = request_q & port_open & ~served;
   assign write_access = access & write_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      served <= 1'b0;
+      answered <= 1'b0;
+      answered_read <= 1'b0;
       reg_ack <= 1'b0;
-    end else if (access) begin
-      reg_ack <= 1'b1;
-    end else if (!request_q) begin
-      reg_ack <= 1'b0;
+    end else begin
+      served <= access | (served & request_q);
+      answered <= access;
+      answered_read <= access & ~write_q;
+      reg_ack <= port_open_next & (answered | (reg_ack & request_q));
     end
   end
 
@@ -86,10 +89,6 @@ module register_file (
   assign shape_o_valid = upper_clear & (wdata_q[3:0] == 4'd0) & (wdata_q[12] ? wdata_q[11:0] == 12'd0 : wdata_q[11:4] != 8'd0);
 
   // Write control and shapes, kept as D/32, I/32 and O/16
-  logic abort;
-
-  assign abort_next = (write_access & (index_q == INDEX_CTRL)) ? wdata_q[0] : abort;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort <= 1'b0;
@@ -97,7 +96,9 @@ module register_file (
       shape_chunks <= 8'd28;
       shape_beats <= 9'd256;
     end else begin
-      abort <= abort_next;
+      if (write_access & (index_q == INDEX_CTRL)) begin
+        abort <= wdata_q[0];
+      end
       if (write_access & (index_q == INDEX_SHAPE_D) & shape_d_valid) begin
         shape_blocks <= wdata_q[12:5];
       end
@@ -185,12 +186,17 @@ module register_file (
     endcase
   end
 
+  // Register the selected word, then the port
+  logic [31:0] selected;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reg_rdata <= 32'd0;
-    end else if (access & ~write_q) begin
-      reg_rdata <= read_value;
+    selected <= read_value;
+    if (answered_read) begin
+      reg_rdata <= selected;
     end
   end
+
+  // Check the handshake
+  assert property (@(posedge clk) disable iff (!rst_n) access |-> !answered & !reg_ack);
 
 endmodule

@@ -11,45 +11,64 @@ module requantizer (
   input  logic         block_release,
   output logic         ready_current,
   output logic         ready_following,
-  output logic [263:0] block_current
+  output logic [263:0] block_current,
+  output logic [263:0] block_following
 );
 
-  // Take the largest exponent of each half row group
-  logic [7:0][7:0] group_field;
-  logic [3:0][7:0] pair_max;
-  logic [1:0][7:0] half_max;
-  logic [1:0]      half_special;
+  // Take the larger exponent of each row pair
+  logic [7:0][7:0] row_field;
+  logic [3:0][7:0] row_pair_max;
+  logic [3:0]      row_pair_special;
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      group_field[row] = group_data[16*row+7+:8];
+      row_field[row] = group_data[16*row+7+:8];
     end
     for (int pair = 0; pair < 4; pair++) begin
-      pair_max[pair] = (group_field[2*pair] > group_field[2*pair+1]) ? group_field[2*pair] : group_field[2*pair+1];
-    end
-    for (int half = 0; half < 2; half++) begin
-      half_max[half] = (pair_max[2*half] > pair_max[2*half+1]) ? pair_max[2*half] : pair_max[2*half+1];
-      half_special[half] = (&group_field[4*half]) | (&group_field[4*half+1]) | (&group_field[4*half+2]) | (&group_field[4*half+3]);
+      row_pair_max[pair] = (row_field[2*pair] > row_field[2*pair+1]) ? row_field[2*pair] : row_field[2*pair+1];
+      row_pair_special[pair] = (&row_field[2*pair]) | (&row_field[2*pair+1]);
     end
   end
 
-  logic            group_step_valid;
-  logic            group_step_first;
-  logic [1:0][7:0] group_step_max;
-  logic            group_step_special;
+  logic            pair_valid;
+  logic            pair_first;
+  logic [3:0][7:0] pair_max;
+  logic            pair_special;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_step_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      group_step_valid <= group_valid;
+      pair_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_step_first <= group_chunk_first;
-    group_step_max <= half_max;
-    group_step_special <= |half_special;
+    pair_first <= group_chunk_first;
+    pair_max <= row_pair_max;
+    pair_special <= |row_pair_special;
+  end
+
+  // Take the larger exponent of each half row group
+  logic            half_valid;
+  logic            half_first;
+  logic [1:0][7:0] half_max;
+  logic            half_special;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_first <= pair_first;
+    half_special <= pair_special;
+    for (int half = 0; half < 2; half++) begin
+      half_max[half] <= (pair_max[2*half] > pair_max[2*half+1]) ? pair_max[2*half] : pair_max[2*half+1];
+    end
   end
 
   // Fold the row group into the chunk's largest exponent
@@ -57,14 +76,14 @@ module requantizer (
   logic [7:0] chunk_max;
   logic       chunk_special;
 
-  assign group_max = (group_step_max[0] > group_step_max[1]) ? group_step_max[0] : group_step_max[1];
+  assign group_max = (half_max[0] > half_max[1]) ? half_max[0] : half_max[1];
 
   always_ff @(posedge clk) begin
-    if (group_step_valid) begin
-      if (group_step_first | (group_max > chunk_max)) begin
+    if (half_valid) begin
+      if (half_first | (group_max > chunk_max)) begin
         chunk_max <= group_max;
       end
-      chunk_special <= group_step_special | (chunk_special & ~group_step_first);
+      chunk_special <= half_special | (chunk_special & ~half_first);
     end
   end
 
@@ -236,13 +255,15 @@ module requantizer (
   end
 
   // Report a slot as ready in the cycle it is written
-  // The broadcast register samples the slot one edge after readiness is
-  // seen, so the block is already in place when it is taken.
+  // The broadcast register samples the slot two edges after readiness is
+  // seen at the earliest, so the block is in place when it is taken.
   assign ready_current = slot_full[read_slot] | (stage2_valid & (write_slot == read_slot));
   assign ready_following = slot_full[~read_slot] | (stage2_valid & (write_slot != read_slot));
   assign block_current = slot[read_slot];
+  assign block_following = slot[~read_slot];
 
-  // Check that a block never lands on one in use
+  // Check that a block never lands on one in use, nor leaves before its maximum
+  assert property (@(posedge clk) disable iff (!rst_n) chunk_valid |-> !(half_valid & ~half_first));
   assert property (@(posedge clk) disable iff (!rst_n) stage2_valid |-> !slot_full[write_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) block_release |-> slot_full[read_slot]);
 
