@@ -167,12 +167,13 @@ Reset
 
 ``rst_n`` is the only reset and clears the whole engine, registers included.
 
-* When ``rst_n`` falls, a transfer can still complete at the first rising
-  edge after it. From the second edge on, ``wt_ready``, ``act_ready``,
-  ``psum_valid`` and ``reg_ack`` are 0, and all work in flight is discarded.
-* After ``rst_n`` rises, the ports open ``RESET_OPEN`` cycles later. A
-  request or beat that is presented in the first cycle in which the ports
-  are open is taken as the first of its kind.
+* When ``rst_n`` falls, the ports close at the first rising edge after
+  it: from then on ``wt_ready``, ``act_ready``, ``psum_valid`` and
+  ``reg_ack`` are 0, and all work in flight is discarded. The outputs change
+  only after clock edges, because the gating comes from a register.
+* After ``rst_n`` rises, the sixth rising edge is the first that takes a
+  transfer (``RESET_OPEN`` in the specification). A request or beat that is
+  presented then is taken as the first of its kind.
 
 Abort
 -----

@@ -381,8 +381,8 @@ bank conflict delays it.
 The wait latency ``L`` is counted from the acceptance of a chunk's last
 gate/up beat to the first cycle in which its first down beat can be
 accepted. It is the lane's row latency, the epilogue, the h staging and
-the hand-off together, and it is exactly ``L_WAIT`` cycles (see the table
-of constants below). ``DN(j, 0)`` is accepted no sooner than ``L`` cycles
+the hand-off together, and it is exactly ``L_WAIT`` cycles (see Constants
+below). ``DN(j, 0)`` is accepted no sooner than ``L`` cycles
 after ``GU(j)``'s last beat. With the source never idle, the stream
 carries ``D/8`` beats (``GU(j+1)``) between the two for ``j = 0``,
 ``O/16 + D/8`` for ``0 < j < C-1`` and ``O/16`` for ``j = C-1``, none when
@@ -501,6 +501,36 @@ a register on the other. Of its 680 ps, the top takes 300 ps for its
 register, the wire across the channel and the skew between the two trees,
 and the slice keeps 380 ps for the wire from its pin to its edge register.
 The slice's constraints give each input and output 300 ps outside.
+
+Constants
+~~~~~~~~~
+
+These figures of the design are fixed, and the testbench checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``L_WAIT``
+     - 39 cycles
+     - chunk wait latency ``L``, from the acceptance of a chunk's last
+       gate/up beat to the first cycle in which its first down beat can be
+       accepted
+   * - hand-off
+     - 8 cycles to the slice pins, 9 to the lane inputs
+     - from the h-buffer write of a chunk's last word (bound 14)
+   * - ``RESET_OPEN``
+     - 6 edges
+     - from the release of ``rst_n`` to the first edge that takes a transfer
+   * - drain round trip
+     - 14 cycles
+     - from reserving a collector place for a drain read to its reuse
+   * - collector
+     - 14 places
+     - 13 queue entries and the output register, enough to drain one beat a
+       cycle with ``psum_ready`` held at 1
 
 Clocks, resets and modes
 ------------------------
