@@ -454,6 +454,12 @@ package engine_reference;
     longint load_done;
     int pause_cycles [int];
 
+    // Values that a hand-built token is made to reach
+    bit [31:0] intended_row [int];
+    bit [15:0] intended_h [int];
+    bit [263:0] intended_block [int];
+    bit [31:0] intended_sum [int];
+
     function new(int id, int d, int i, int o);
       this.id = id;
       this.d = d;
@@ -513,6 +519,13 @@ package engine_reference;
       beat[position] = data;
     endfunction
 
+    function void set_weight_block(int position, int block, bit [135:0] code);
+      bit [2175:0] data;
+      data = beat[position];
+      data[136*block +: 136] = code;
+      beat[position] = data;
+    endfunction
+
     // Byte 32 of an activation block is its scale
     function void set_activation_byte(int block, int index, bit [7:0] code);
       bit [263:0] data;
@@ -536,6 +549,38 @@ package engine_reference;
         if (expected[n][30:23] != 8'hFF && expected[n] != 0)
           count++;
       return count;
+    endfunction
+
+    // Count the intended values that the computed token misses
+    function int missed_aims(output string first);
+      int missed;
+      missed = 0;
+      first = "";
+      foreach (intended_row[n])
+        if (row_result[n] != intended_row[n]) begin
+          if (missed == 0)
+            first = $sformatf("row result %0d is %h, intended %h", n, row_result[n], intended_row[n]);
+          missed++;
+        end
+      foreach (intended_h[n])
+        if (h[n] != intended_h[n]) begin
+          if (missed == 0)
+            first = $sformatf("h %0d is %h, intended %h", n, h[n], intended_h[n]);
+          missed++;
+        end
+      foreach (intended_block[n])
+        if (chunk_block[n] != intended_block[n]) begin
+          if (missed == 0)
+            first = $sformatf("chunk %0d block is %h, intended %h", n, chunk_block[n], intended_block[n]);
+          missed++;
+        end
+      foreach (intended_sum[n])
+        if (expected[n] != intended_sum[n]) begin
+          if (missed == 0)
+            first = $sformatf("sum %0d is %h, intended %h", n, expected[n], intended_sum[n]);
+          missed++;
+        end
+      return missed;
     endfunction
 
     // Gate values inside the sigmoid table's range

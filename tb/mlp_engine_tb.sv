@@ -7,7 +7,9 @@ module mlp_engine_tb;
   import engine_stimulus::*;
 
   // Chunk wait latency L of the design, in cycles
-  localparam int HANDOFF_LATENCY = 38;
+  localparam int HANDOFF_LATENCY = 39;
+  // Rising edges from the release of rst_n to the first one that takes a transfer
+  localparam int RESET_OPEN = 6;
   localparam int SHARD_CYCLE_LIMIT = 22149;
   localparam int ERROR_LIMIT = 8;
   localparam int REPLY_TIMEOUT = 4000;
@@ -114,6 +116,13 @@ module mlp_engine_tb;
   bit reset_last_sample = 1'b1;
   bit reg_req_last = 1'b0;
   bit reg_ack_last = 1'b0;
+  longint release_cycle = -1;
+
+  // Register reply times
+  longint request_start = -1;
+  bit request_held = 1'b0;
+  int reply_shortest = 0;
+  int held_replies [$];
 
   // Register requests
   bit request_pending = 1'b0;
@@ -302,6 +311,35 @@ module mlp_engine_tb;
       low_edges = 0;
     end
 
+    // check the ports from the release of rst_n to the opening edge
+    if (rst_n && release_cycle >= 0) begin
+      if (cycle - release_cycle < RESET_OPEN)
+        expect_closed("reset");
+      else if (cycle - release_cycle == RESET_OPEN && act_ready !== 1'b1)
+        fail($sformatf("act_ready=%b at the opening edge, %0d edges after rst_n rose", act_ready, RESET_OPEN));
+    end
+
+    // time the register replies
+    // A request that waits across the opening edge counts from that edge.
+    if (!rst_n) begin
+      request_start = -1;
+    end else if (release_cycle >= 0 && cycle - release_cycle >= RESET_OPEN) begin
+      if (cycle - release_cycle == RESET_OPEN && reg_req && !reg_ack) begin
+        request_start = cycle;
+        request_held = 1'b1;
+      end else if (reg_req && !reg_req_last) begin
+        request_start = cycle;
+        request_held = 1'b0;
+      end
+      if (reg_ack && !reg_ack_last && request_start >= 0) begin
+        if (request_held)
+          held_replies.push_back(int'(cycle - request_start));
+        else if (reply_shortest == 0 || cycle - request_start < reply_shortest)
+          reply_shortest = int'(cycle - request_start);
+        request_start = -1;
+      end
+    end
+
     // record transfers
     if (reset_acted) begin
       expect_known();
@@ -420,7 +458,13 @@ module mlp_engine_tb;
 
   // Compute a token's sums and queue it behind the planned ones
   function automatic int plan_token(mlp_token token);
+    string first_miss;
+    int missed;
+
     token.compute();
+    missed = token.missed_aims(first_miss);
+    if (missed > 0)
+      fatal($sformatf("%s: %0d intended values missed, first %s", shape_text(token), missed, first_miss));
     if (token.regular && token.usable_sums() * 10 < token.o * 8)
       fatal($sformatf("%s: only %0d of %0d expected sums are finite and non-zero",
                       shape_text(token), token.usable_sums(), token.o));
@@ -580,6 +624,15 @@ module mlp_engine_tb;
   endtask
 
   // Reset, with the fall and the rise a fraction of a period after an edge
+  function automatic void forget_traffic();
+    clear_traffic();
+    tokens_finished = 0;
+    shape_d = 4096;
+    shape_i = 896;
+    shape_o = 4096;
+    abort_closed = 1'b0;
+  endfunction
+
   task automatic reset_assert(real fall_fraction);
     @(posedge clk);
     #(period_ns * fall_fraction);
@@ -587,12 +640,7 @@ module mlp_engine_tb;
     @(posedge clk);
     @(posedge clk);
     @(negedge clk);
-    clear_traffic();
-    tokens_finished = 0;
-    shape_d = 4096;
-    shape_i = 896;
-    shape_o = 4096;
-    abort_closed = 1'b0;
+    forget_traffic();
   endtask
 
   task automatic reset_release(int low_cycles, real rise_fraction);
@@ -600,7 +648,22 @@ module mlp_engine_tb;
     @(posedge clk);
     #(period_ns * rise_fraction);
     rst_n = 1'b1;
+    release_cycle = cycle;
     @(negedge clk);
+  endtask
+
+  // Hold rst_n low across one or two rising edges. The rise comes before
+  // the falling edge that follows the last low one.
+  task automatic reset_pulse(int low_edges, real fall_fraction, real rise_fraction);
+    @(posedge clk);
+    #(period_ns * fall_fraction);
+    rst_n = 1'b0;
+    repeat (low_edges) @(posedge clk);
+    #(period_ns * rise_fraction);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    @(negedge clk);
+    forget_traffic();
   endtask
 
   // Abort, closing the ports and the plan in the cycle the write is seen
@@ -625,6 +688,7 @@ module mlp_engine_tb;
     mlp_token token;
     bit [31:0] value;
     longint shard_cycles;
+    longint drain_cycles;
 
     watchdog_limit = 60000;
     scramble_idle = 1'b0;
@@ -642,6 +706,18 @@ module mlp_engine_tb;
     $display("FIGURE shard_cycles %0d", shard_cycles);
     if (shard_cycles > SHARD_CYCLE_LIMIT)
       fail($sformatf("shard took %0d cycles, limit %0d", shard_cycles, SHARD_CYCLE_LIMIT));
+
+    // check one partial-sum beat a cycle
+    // With psum_ready held at 1 and no weight beat after the token, the
+    // stores' read ports are free once DN(C-1) has passed.
+    drain_cycles = token.drain_cycle[token.drain_beats() - 1] - token.drain_cycle[0] + 1;
+    progress($sformatf("%0d partial-sum beats drained in %0d cycles", token.drain_beats(), drain_cycles));
+    for (int index = 1; index < token.drain_beats(); index++)
+      if (token.drain_cycle[index] != token.drain_cycle[index - 1] + 1) begin
+        fail($sformatf("partial-sum beat %0d left %0d cycles after beat %0d with psum_ready held at 1", index,
+                       token.drain_cycle[index] - token.drain_cycle[index - 1], index - 1));
+        break;
+      end
 
     // read the stall counters
     reg_read(REG_STALL_CHUNK, value);
@@ -894,6 +970,16 @@ module mlp_engine_tb;
     wait_drained(20000);
     if (plan[plan.size() - 1].accept_cycle[plan[plan.size() - 1].down_beat(1, 0)] >= plan[plan.size() - 2].drain_cycle[255])
       fail("DN(1) of the short token came after the long drain had finished");
+
+    // Follow down chunks of two beats with gate/up beats of row group 256
+    // and above, which takes 66 chunks or more.
+    progress("D=64, I=2112, O=32, gate/up beats past row group 256 between down chunks");
+    psum_ready_percent = 100;
+    batch.delete();
+    batch.push_back(new_token(64, 2112, 32));
+    batch.push_back(new_token(64, 64, 32));
+    run_tokens(batch);
+    wait_drained(20000);
     expect_token_count();
   endtask
 
@@ -957,6 +1043,36 @@ module mlp_engine_tb;
       // run a full token
       psum_ready_percent = 100;
       act_gap_percent = 0;
+      batch.delete();
+      batch.push_back(new_token(64, 64, 32));
+      run_tokens(batch);
+      wait_drained(5000);
+      expect_token_count();
+    end
+
+    // pulse rst_n across one edge in the gate/up beats and two in the drain
+    for (int width = 1; width <= 2; width++) begin
+      psum_ready_percent = width == 2 ? 50 : 100;
+      batch.delete();
+      batch.push_back(new_token(128, 64, 256));
+      run_tokens(batch);
+      if (width == 1)
+        while (weight_beat < 20) @(negedge clk);
+      else
+        while (drain_beat < 3) @(negedge clk);
+      progress($sformatf("rst_n low across %s (act %0d, weight %0d, drain %0d)", width == 1 ? "one edge" : "two edges",
+                         act_beat, weight_beat, drain_beat));
+      register_post(1'b0, REG_ID, 32'h0, 1'b1);
+      reset_pulse(width, 0.6, 0.2);
+      register_wait(value);
+      if (value !== BLOCK_ID)
+        fail($sformatf("read across a reset pulse returned %h", value));
+      reg_expect(REG_STATUS, 0, "STATUS after a short pulse");
+      reg_expect(REG_SHAPE_D, 4096, "SHAPE_D after a short pulse");
+      reg_expect(REG_TOKENS, 0, "TOKENS after a short pulse");
+
+      // run a full token
+      psum_ready_percent = 100;
       batch.delete();
       batch.push_back(new_token(64, 64, 32));
       run_tokens(batch);
@@ -1310,6 +1426,18 @@ module mlp_engine_tb;
     return token;
   endfunction
 
+  // Hand-built tokens whose values sit on rounding edges
+  function automatic mlp_token rounding_token(int kind);
+    mlp_token token;
+    case (kind)
+      0: token = source.cancellation_token(token_count);
+      1: token = source.tie_token(token_count);
+      default: token = source.store_rounding_token(token_count);
+    endcase
+    token_count++;
+    return token;
+  endfunction
+
   task automatic run_extremes();
     mlp_token batch [$];
     event_kind needed [11] = '{BLOCK_NAN, BLOCK_INFINITE, BLOCK_FLUSHED, ADD_INFINITE, ADD_FLUSHED,
@@ -1329,6 +1457,14 @@ module mlp_engine_tb;
     batch.delete();
     for (int kind = 0; kind < 7; kind++)
       batch.push_back(special_token(kind));
+    run_tokens(batch);
+    wait_drained(10000);
+
+    // run the rounding edges
+    progress("cancellations, ties and sticky bits");
+    batch.delete();
+    for (int kind = 0; kind < 6; kind++)
+      batch.push_back(rounding_token(kind % 3));
     run_tokens(batch);
     wait_drained(10000);
 
@@ -1399,6 +1535,15 @@ module mlp_engine_tb;
 
     // wait for stray partial sums
     wait_cycles(50);
+
+    // compare the replies to requests that waited across a release
+    if (held_replies.size() > 0)
+      progress($sformatf("register replies take %0d cycles, %0d requests held across a release", reply_shortest,
+                         held_replies.size()));
+    foreach (held_replies[n])
+      if (held_replies[n] != reply_shortest)
+        fail($sformatf("a request held across a release was answered %0d cycles after the opening edge, others take %0d",
+                       held_replies[n], reply_shortest));
     if (errors == 0)
       $display("BENCH PASS");
     else
