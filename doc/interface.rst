@@ -87,8 +87,8 @@ The port uses a four-phase handshake. You raise ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the engine performs the
 access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read; you
 lower ``reg_req``; the engine lowers ``reg_ack``. ``reg_ack`` stays 0 during
-reset. Addresses are byte addresses of 32-bit registers; the low two bits
-are ignored.
+reset. Addresses are byte addresses of 32-bit registers. An access whose
+two low address bits are not zero acts as one to an unmapped address.
 
 .. list-table::
    :header-rows: 1

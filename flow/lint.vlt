@@ -8,6 +8,3 @@ lint_off -rule TICKCOUNT -file "*rtl/mlp_engine.sv" -match "$past tick value of 
 
 // The scale file uses two of its eight byte lanes, one for each buffer
 lint_off -rule UNUSEDSIGNAL -file "*rtl/activation_buffer.sv" -match "*'scale_read_data'?63:16?"
-
-// Register addresses are byte addresses whose low two bits are ignored
-lint_off -rule UNUSEDSIGNAL -file "*rtl/register_file.sv" -match "*'reg_addr'?1:0?"

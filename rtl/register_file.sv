@@ -39,6 +39,10 @@ module register_file (
   localparam logic [13:0] INDEX_STALL_LOAD = 14'd9;
 
   // Register the request at the port
+  // A misaligned address is taken as the last word, which no register
+  // uses, so that it acts as an unmapped address.
+  localparam logic [13:0] UNALIGNED_INDEX = 14'h3FFF;
+
   logic        request_q;
   logic        write_q;
   logic [13:0] index_q;
@@ -47,7 +51,7 @@ module register_file (
   always_ff @(posedge clk) begin
     request_q <= reg_req;
     write_q <= reg_we;
-    index_q <= reg_addr[15:2];
+    index_q <= (reg_addr[1:0] == 2'b00) ? reg_addr[15:2] : UNALIGNED_INDEX;
     wdata_q <= reg_wdata;
   end
 

@@ -1245,11 +1245,13 @@ module mlp_engine_tb;
     reg_expect(REG_STALL_LOAD, 0, "STALL_LOAD");
     progress("reset values read");
 
-    // ignore the low address bits
-    reg_expect(16'h0001, BLOCK_ID, "ID at 0x0001");
-    reg_expect(16'h0003, BLOCK_ID, "ID at 0x0003");
+    // treat misaligned addresses as unmapped
+    reg_expect(16'h0001, 0, "ID at 0x0001");
+    reg_expect(16'h0003, 0, "ID at 0x0003");
     reg_write(16'h000F, 2048);
-    reg_expect(REG_SHAPE_D, 2048, "SHAPE_D written at 0x000F");
+    reg_expect(REG_SHAPE_D, 4096, "SHAPE_D after a write at 0x000F");
+    reg_write(16'h0006, 1);
+    reg_expect(REG_CTRL, 0, "CTRL after a write at 0x0006");
 
     // read back legal shapes
     reg_write(REG_SHAPE_D, 64);
