@@ -11,3 +11,18 @@ proc hook_place_report {} {
 proc hook_after_constraints {} {
   set_extraction_rules_file -flow $::rcx_rules
 }
+
+# Keep nets to a range of routing layers
+# Estimates, repairs and both routers then take the wire on these layers,
+# and nets behind new buffers inherit the range.
+proc hook_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Leave out the router's cures of wires that neighbours throw
+# No constraint or limit of the sign-off asks for them. At the top the
+# router spent over ten minutes moving the port trunks over the slices
+# apart, one net at a time, which their density leaves no room for.
+proc hook_before_detailed_route {} {
+  set_signoff_parts -noise_cures 0
+}
