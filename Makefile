@@ -9,11 +9,15 @@ BUILD ?= build
 SLICE_DIR ?= $(BUILD)/mlp_slice
 ENGINE_DIR ?= $(BUILD)/mlp_engine
 RTL ?= $(sort $(wildcard rtl/*.sv))
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 PICTURE_WIDTH ?= 800
 
 # Slice units kept as modules, so that their cells carry the unit's path
 SLICE_UNITS ?= dot_lane psum_store silu_epilogue
+
+# The slice's own sources, as its design file lists them, so that edits to
+# the top leave the slice's stages alone
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlp_slice.json"))["files"]))')
 
 FLOW_COMMON = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/lib/scan.tcl $(TOOL_FILES)
 SLICE_SDC = flow/mlp_slice/func.sdc flow/mlp_slice/shift.sdc
@@ -29,17 +33,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: FORCE all slice engine checks pictures record record-slice record-engine clean-slice clean-engine
-.PHONY: $(foreach level,slice engine,$(foreach stage,synth floorplan pdn place cts route eco,$(level)-$(stage)))
+.PHONY: FORCE all slice engine checks flow-checks pictures record record-slice record-engine clean-slice clean-engine
+.PHONY: $(foreach level,slice engine,$(foreach stage,synth floorplan pdn place cts route eco final views,$(level)-$(stage)))
+
+.DELETE_ON_ERROR:
 
 all: slice engine
 
 # Slice synthesis
-$(SLICE_DIR)/synth.inputs: $(RTL) $(SLICE_SDC) $(TOOL_FILES) flow/lib/platform.tcl FORCE
+$(SLICE_DIR)/synth.inputs: $(SLICE_RTL) $(SLICE_SDC) $(TOOL_FILES) flow/lib/platform.tcl FORCE
 	$(stamp)
 
 $(SLICE_DIR)/synth.v: export DESIGN = mlp_slice
-$(SLICE_DIR)/synth.v: export SYNTH_RTL = $(RTL)
+$(SLICE_DIR)/synth.v: export SYNTH_RTL = $(SLICE_RTL)
 $(SLICE_DIR)/synth.v: export SYNTH_SDC = flow/mlp_slice/func.sdc
 $(SLICE_DIR)/synth.v: export SYNTH_KEEP = $(SLICE_UNITS)
 $(SLICE_DIR)/synth.v: export SYNTH_BLACKBOX =
@@ -68,12 +74,34 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/cts.odb flow/mlp_slice/route.tcl $(SLICE
 	$(stamp)
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb flow/mlp_slice/eco.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
+$(SLICE_DIR)/final.inputs: $(SLICE_DIR)/route.odb flow/mlp_slice/final.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
 
 $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.inputs
 	@echo "running mlp_slice $*"
+	@mkdir -p $(SLICE_DIR)/logs
 	$(SLICE_RUN) $(call place_and_route,flow/mlp_slice/$(subst cts,clock,$*).tcl,$(SLICE_DIR)/logs/$*.log)
 
 slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco: slice-%: $(SLICE_DIR)/%.odb
+
+# Layout streams
+# The macros have no layout of their own in the platform and stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM_EMPTY = ^fake(ram7|regfile)_
+# $(1) level, $(2) DEF, $(3) GDS, $(4) further LEFs, $(5) further layouts, $(6) log
+define stream
+	klayout -zz -rd design=$(1) -rd def_file=$(2) -rd gds_file=$(3) -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(STREAM_LEFS) $(4)" -rd cell_layouts="$(STREAM_CELLS) $(5)" -rd allow_empty='$(STREAM_EMPTY)' \
+	  -r flow/lib/gds.py > $(6) 2>&1 || (tail -20 $(6); exit 1)
+endef
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/lib/gds.py
+	@echo "streaming mlp_slice"
+	$(call stream,mlp_slice,$(SLICE_DIR)/final.def,$@,,,$(SLICE_DIR)/logs/stream.log)
+
 
 # Slice views for the top
 # The top places the slice from its abstract and times it from one
@@ -95,7 +123,8 @@ $(SLICE_DIR)/views/mlp_slice.lef: $(SLICE_DIR)/views.inputs
 $(filter %.lib,$(SLICE_VIEWS)): $(SLICE_DIR)/views/mlp_slice.lef
 
 slice-views: $(SLICE_VIEWS)
-slice: slice-place slice-views
+slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_VIEWS)
+slice: slice-final
 
 # Top synthesis
 # The slice is a black box here, and the top links to its views later.
@@ -117,7 +146,7 @@ engine-synth: $(ENGINE_DIR)/synth.v
 
 # Top layout stages
 ENGINE_RUN = env BUILD_DIR=$(ENGINE_DIR) NETLIST=$(ENGINE_DIR)/synth.v SLICE_VIEWS=$(SLICE_DIR)/views
-ENGINE_FLOW = flow/mlp_engine/setup.tcl $(ENGINE_SDC) $(FLOW_COMMON) flow/lib/pins.tcl
+ENGINE_FLOW = flow/mlp_engine/setup.tcl $(ENGINE_SDC) $(FLOW_COMMON) flow/lib/pins.tcl $(SLICE_VIEWS)
 
 $(ENGINE_DIR)/floorplan.inputs: $(ENGINE_DIR)/synth.v $(SLICE_VIEWS) flow/mlp_engine/floorplan.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
@@ -131,31 +160,50 @@ $(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb flow/mlp_engine/route.tcl $(EN
 	$(stamp)
 $(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/route.odb flow/mlp_engine/eco.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
+$(ENGINE_DIR)/final.inputs: $(ENGINE_DIR)/route.odb flow/mlp_engine/final.tcl $(ENGINE_FLOW) FORCE
+	$(stamp)
 
 $(ENGINE_DIR)/%.odb: $(ENGINE_DIR)/%.inputs
 	@echo "running mlp_engine $*"
+	@mkdir -p $(ENGINE_DIR)/logs
 	$(ENGINE_RUN) $(call place_and_route,flow/mlp_engine/$(subst cts,clock,$*).tcl,$(ENGINE_DIR)/logs/$*.log)
 
 engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco: engine-%: $(ENGINE_DIR)/%.odb
 
-engine: engine-place
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(SLICE_DIR)/final.gds flow/lib/gds.py
+	@echo "streaming mlp_engine"
+	$(call stream,mlp_engine,$(ENGINE_DIR)/final.def,$@,$(SLICE_DIR)/views/mlp_slice.lef,$(SLICE_DIR)/final.gds,$(ENGINE_DIR)/logs/stream.log)
 
-# Checks of the placed layouts
-checks: $(SLICE_DIR)/place.odb $(ENGINE_DIR)/place.odb
-	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/place.def
-	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/place.def --lef $(SLICE_DIR)/views/mlp_slice.lef
-	python3 flow/checks/vt_share.py $(SLICE_DIR)/place.def $(ENGINE_DIR)/place.def
+engine-final: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.gds
+
+engine: engine-final
+
+# Checks of the layouts
+# Each level is checked at the last stage that it reached: final, else
+# route, else place. A level that has not been placed fails.
+last_stage = $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(1)/$(stage).metrics),$(stage))) none)
+
+flow-checks:
+	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def
+	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def --lef $(SLICE_DIR)/views/mlp_slice.lef
+	python3 flow/checks/vt_share.py $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def
+	python3 flow/checks/flow_gate.py --level mlp_slice --build $(SLICE_DIR) --pending signoff/pending
+	python3 flow/checks/flow_gate.py --level mlp_engine --build $(ENGINE_DIR) --pending signoff/pending
+
+checks: flow-checks
 
 # Pictures for the run records
 PICTURE = env PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
+# The slice's cells fill its picture, which is kept narrower to stay small.
+runs/mlp_slice_place.png: PICTURE_WIDTH = 540
 runs/mlp_slice_place.png: $(SLICE_DIR)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(SLICE_DIR)/place.def PICTURE_FILE=$@ PICTURE_LEFS= \
 	  PICTURE_GROUPS='*lane??0??.* *lane??1??.* *lane??2??.* *lane??3??.* *u_epilogue*' $(PICTURE) > $(SLICE_DIR)/logs/picture.log 2>&1
 
 runs/mlp_engine_place.png: $(ENGINE_DIR)/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(ENGINE_DIR)/place.def PICTURE_FILE=$@ PICTURE_LEFS=$(SLICE_DIR)/views/mlp_slice.lef \
-	  PICTURE_GROUPS='u_slice* u_weight_ingress.* u_activation_* u_h_buffer.* u_requantizer.* u_psum_collector.* u_scoreboard.*' $(PICTURE) > $(ENGINE_DIR)/logs/picture.log 2>&1
+	  PICTURE_GROUPS='u_weight_ingress.* u_activation_* u_h_buffer.* u_requantizer.* u_psum_collector.* u_scoreboard.*' $(PICTURE) > $(ENGINE_DIR)/logs/picture.log 2>&1
 
 pictures: runs/mlp_slice_place.png runs/mlp_engine_place.png
 
@@ -171,7 +219,13 @@ record-engine:
 	tclsh flow/lib/record.tcl runs/runs.csv mlp_engine $(ENGINE_DIR)/$(STAGE).metrics
 
 clean-slice:
-	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/*.inputs $(SLICE_DIR)/views
+	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/*.inputs $(SLICE_DIR)/*.metrics \
+	  $(SLICE_DIR)/*.spef $(SLICE_DIR)/*.gds $(SLICE_DIR)/views
 
 clean-engine:
-	rm -rf $(ENGINE_DIR)/*.odb $(ENGINE_DIR)/*.def $(ENGINE_DIR)/*.v $(ENGINE_DIR)/*.inputs
+	rm -rf $(ENGINE_DIR)/*.odb $(ENGINE_DIR)/*.def $(ENGINE_DIR)/*.v $(ENGINE_DIR)/*.inputs $(ENGINE_DIR)/*.metrics \
+	  $(ENGINE_DIR)/*.spef $(ENGINE_DIR)/*.gds
+
+# Tests, checks and sign-off runs
+include tests/checks.mk
+include ci/test.mk

@@ -17,3 +17,21 @@ mlp_engine.7,mlp_engine,place,-395.8,-273470.0,-15.9,-,-,8223.5,57427,0.926,17.1
 mlp_engine.8,mlp_engine,place,-355.1,-388282.4,-17.8,-,-,8623.3,60498,0.930,22.4,d5b48ae
 mlp_engine.9,mlp_engine,place,-441.0,-402899.0,-15.9,-,-,8692.3,61090,0.931,27.7,d5b48ae
 mlp_engine.10,mlp_engine,place,-865.9,-826693.4,-15.8,-,-,8815.4,61712,0.932,3.7,d5b48ae
+mlp_slice.9,mlp_slice,place,0.0,0.0,-15.8,-,-,9463.7,61351,0.668,11.1,dce7ce1-dirty
+mlp_engine.11,mlp_engine,place,-150.6,-108264.4,-18.5,344,-,7834.8,54963,0.817,17.3,d36d70f-dirty
+mlp_engine.12,mlp_engine,place,-75.3,-47118.4,-17.6,-,-,7600.8,44245,0.814,14.8,d36d70f-dirty
+mlp_engine.13,mlp_engine,place,-52.0,-40179.3,-17.9,-,-,-,42630,-,12.2,d36d70f-dirty
+mlp_engine.14,mlp_engine,place,-44.0,-21464.3,-16.7,1102,-,-,-,-,-,d36d70f-dirty
+mlp_engine.15,mlp_engine,place,-97.1,-88570.6,-18.4,-,-,6801.4,43355,0.806,11.3,d36d70f-dirty
+mlp_engine.16,mlp_engine,place,-56.3,-60068.0,-19.0,-,-,-,42799,-,13.0,d36d70f-dirty
+mlp_slice.10,mlp_slice,place,0.0,0.0,-21.8,-,-,9463.5,61347,0.668,10.9,c0a633a-dirty
+mlp_slice.11,mlp_slice,cts,0.0,0.0,10.0,-,-,9910.7,65960,0.696,10.2,c0a633a-dirty
+mlp_slice.12,mlp_slice,route,0.0,0.0,8.7,0,0,9972.2,66572,0.700,10.1,c0a633a-dirty
+mlp_slice.13,mlp_slice,final,0.0,0.0,8.7,0,0,9972.2,66572,0.700,10.1,c0a633a-dirty
+mlp_engine.17,mlp_engine,place,-32.3,-1543.4,-19.0,-,-,10602.6,67545,0.845,7.1,b3584bd-dirty
+mlp_engine.18,mlp_engine,cts,-53.0,-12464.6,3.8,-,-,11090.3,74240,0.850,6.4,b3584bd-dirty
+mlp_engine.19,mlp_engine,place,-103.0,-20371.0,-,-,-,-,66757,-,7.5,c0a633a-dirty
+mlp_engine.20,mlp_engine,place,-16.9,-770.7,-17.5,-,-,9927.3,62935,-,6.9,c0a633a-dirty
+mlp_engine.21,mlp_engine,place,0.0,0.0,-19.9,-,-,10413.4,66940,0.829,7.4,9f71c1e-dirty
+mlp_engine.22,mlp_engine,place,0.0,0.0,-19.9,-,-,10904.0,70169,0.834,3.1,554d2f0-dirty
+mlp_engine.23,mlp_engine,cts,0.0,0.0,10.0,-,-,12134.2,81736,0.846,6.0,554d2f0-dirty

@@ -12,6 +12,10 @@ ROW = 0.27
 TRACK_GRID = 0.432
 SLICE_ROW_GRID = 0.54
 PIN_CHANNEL = 5.0
+SITE = (0.054, 0.27)
+MAX_ASPECT = 1.05
+MAX_CHANNEL = 10.0
+SPINE_SHARE = 0.60
 
 TARGETS = {
     "mlp_slice": {
@@ -78,12 +82,14 @@ def def_section(text, name):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "blockages": [], "stripes": []}
+    design = {"components": [], "pins": [], "blockages": [], "stripes": [], "rows": []}
     with open(path) as source:
         text = source.read()
     scale = 1.0 / int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = [int(value) * scale for value in die.groups()]
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+)", text, re.M):
+        design["rows"].append((int(row.group(1)) * scale, int(row.group(2)) * scale, int(row.group(3)) * int(row.group(4))))
     for entry in def_section(text, "COMPONENTS"):
         words = entry.split()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
@@ -200,6 +206,22 @@ def main():
         blocked = [name for name, other in boxes if name != component["name"]
                    and other[0] < reach[1] and other[2] > reach[0] and other[1] < box[3] and other[3] > box[1]]
         report.check(inside and not blocked, f"{component['name']} faces a {PIN_CHANNEL} um channel on its {side} edge")
+
+    # Die shape, channels and the spine's share of rows
+    if args.level == "mlp_engine":
+        aspect = height / width
+        report.check(1 / MAX_ASPECT <= aspect <= MAX_ASPECT, f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f} within {MAX_ASPECT}")
+        slices = sorted((placed_box(c, sizes) for c in macros if c["master"] == "mlp_slice"), key=lambda box: (box[1], box[0]))
+        for low, high in ((slices[0], slices[1]), (slices[2], slices[3])):
+            gap = high[0] - low[2]
+            report.check(0 < gap <= MAX_CHANNEL, f"channel of {gap:.3f} um between slices at y {low[1]:.2f}")
+        bottom = max(box[3] for box in slices[:2])
+        top = min(box[1] for box in slices[2:])
+        rows = sum(count * SITE[0] * SITE[1] for x, y, count in design["rows"] if bottom <= y < top)
+        spine_cells = [c for c in cells if bottom <= c["y"] < top and not c["master"].startswith(fill)]
+        spine_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spine_cells)
+        share = spine_area / rows if rows else 1.0
+        report.check(share <= SPINE_SHARE, f"top cells in the spine {spine_area:.0f} um2, {100 * share:.1f}% of its rows ({rows:.0f} um2)")
 
     # Slice placement at the top
     if args.level == "mlp_engine":

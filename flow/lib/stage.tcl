@@ -69,7 +69,7 @@ proc flow_progress {text} {
 }
 
 # Run the tool hook of this name, if the tools give one
-proc flow_hook {name} {
+proc flow_hook {name args} {
   if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
     return
   }
@@ -78,6 +78,6 @@ proc flow_hook {name} {
     set ::hooks_loaded 1
   }
   if {[info commands hook_$name] ne ""} {
-    hook_$name
+    hook_$name {*}$args
   }
 }

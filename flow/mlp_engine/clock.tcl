@@ -20,11 +20,19 @@ dict for {mode sdc} $sdc_files {
   read_sdc -mode $mode $sdc
 }
 
-# Repair setup and hold
-# Hold keeps 10 ps at the fast corner, since flat timing reads the slice
-# boundary a few ps worse than the slices' models do.
+# Repair setup with the port trunks left whole
+# Free, the repair strung ten buffers on a partial-sum trunk at its spine
+# end, for 230 ps, where the bare M7 wire over the slice takes about 50.
 estimate_parasitics -placement
+set trunks [trunk_nets]
+set_dont_touch $trunks
 repair_timing -setup
+unset_dont_touch $trunks
+
+# Repair hold
+# Hold keeps 10 ps at the fast corner, since flat timing reads the slice
+# boundary a few ps worse than the slices' models do. The trunks take
+# hold buffers at their register ends.
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,10 +31,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices
-# Each slice's M6 straps meet the M9 straps in stacks four cuts wide, so
-# that the stacks leave most M7 tracks under M9 to the signal trunks.
+# Each slice's M6 straps meet the M9 straps in stacks of one cut column,
+# 0.528 um wide on M7. Stacks of four columns took the strap's whole
+# 1.6 um of M7, and over the slices the trunks have no other layer.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 1
 
 # Join the memories
 # Their supply pins are M4 bars, which the M5 straps cross.

@@ -23,16 +23,70 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Place for timing
+# Give each slice chain link one strong repeater
+# A link runs up to 290 um from a slice's scan pin through the spine and
+# the channel to the south edge. The design repair strung a small buffer
+# every 35 um on it, for 250 to 320 ps. One BUFx12f halfway along the
+# route, with the two halves on M6 and M7, takes about 100 ps.
+set link_buffer BUFx12f_ASAP7_75t_L
+set channel_x [expr {double([[$block getDieArea] xMax] + [[$block getDieArea] xMin]) / 2 / [$block getDbUnitsPerMicron]}]
+set link_nets {}
+foreach link [scan_links] {
+  lassign $link net x1 y1 x2 y2
+  set half [expr {(abs($x1 - $channel_x) + abs($channel_x - $x2) + abs($y1 - $y2)) / 2}]
+  set run [expr {abs($x1 - $channel_x)}]
+  if {$half <= $run} {
+    set place [list [expr {$x1 + ($channel_x > $x1 ? $half : -$half)}] $y1]
+  } else {
+    set place [list $channel_x [expr {$y1 + ($y2 > $y1 ? 1 : -1) * ($half - $run)}]]
+  }
+  set added [insert_buffer -buffer_cell $link_buffer -net $net -location $place -buffer_name scan_link -net_name scan_link]
+  set repeater [$block findInst [get_full_name $added]]
+  set_dont_touch [get_full_name $added]
+  foreach iterm [$repeater getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend link_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch $link_nets
+flow_hook net_layers $link_nets M6-M7
+flow_progress "[expr {[llength $link_nets] / 2}] chain links given a repeater each"
+
+# Keep the port nets over the slices on the upper layers, unbuffered
+# A buffer on such a net can stand only at either end of the slice, where
+# it adds delay and shortens no wire. On M7 alone a 200 um trunk from a
+# port takes about 50 ps.
+set trunks [trunk_nets]
+flow_hook net_layers $trunks $trunk_layers
+set_dont_touch $trunks
+flow_progress "[llength $trunks] port nets over the slices kept to $trunk_layers"
+
+# Keep the other long nets on the upper layers
+set long [lmap net [long_nets $long_net_length] { expr {$net in $trunks ? [continue] : $net} }]
+flow_hook net_layers $long $long_net_layers
+flow_progress "[llength $long] nets longer than $long_net_length um kept to $long_net_layers"
+
+# Place for timing, buffering for slew and load in LVT alone
+# SLVT leaks ten times as much as LVT. The buffers of the design repair
+# gain no time from it, so only the setup repair may choose it, on the
+# late paths.
+set slvt [get_lib_cells *_SL]
+set_dont_use $slvt
 global_placement -timing_driven -density $density -incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Repair setup
+unset_dont_use $slvt
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+unset_dont_touch $trunks
 
 estimate_parasitics -placement
 flow_hook place_report

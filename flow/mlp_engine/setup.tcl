@@ -24,6 +24,16 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layers {M5 M7}
 
+# Upper supply straps
+# M8 and M9 straps of both supplies, centred every 10.8 um from the
+# offset. The via stacks from M9 down to the slices' M6 pins are one cut
+# column wide, and their 0.528 um of M7 shuts the tracks under each
+# strap over the whole slice, so the north pins keep clear of them.
+set strap_width 1.6
+set strap_pitch 21.6
+set strap_offset 2.0
+set stack_width 0.528
+
 # Macros by master
 set bank_master fakeram7_64x256
 set code_master fakeram7_128x64
@@ -35,3 +45,105 @@ set scale_master fakeregfile_128x64
 set scan_in_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set scan_out_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set scan_excluded {u_reset_sync.*}
+
+# Port nets over the slices
+# Over a slice the top has M7 alone, so these nets run there from the pin
+# to the spine and jog to their registers on M4 and M6 in the spine's
+# rows. Estimated as lower-layer wires, they drew chains of repair
+# buffers at both ends of the slice.
+set trunk_layers M4-M7
+proc trunk_nets {} {
+  global slice_master
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach span $spans {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Long nets in the spine and channels
+# Nets whose pins lie over 100 um apart keep to M4 and above, where a
+# wire is two to three times faster than on M2 and M3, and the repairs
+# space their buffers for those layers.
+set long_net_length 100.0
+set long_net_layers M4-M7
+proc long_nets {length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$length * $dbu}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $limit} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Chain links between the slices and the south edge
+# Nets that join a scan port of the top to a scan pin of a slice, as
+# {net driver_x driver_y load_x load_y} in microns.
+proc scan_links {} {
+  global slice_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set links {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getName] in {scan_en scan_mode}} {
+      continue
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $slice_master} {
+        continue
+      }
+      set port [$bterm getBBox]
+      set pin [$iterm getBBox]
+      set ends [list [expr {([$port xMin] + [$port xMax]) / 2.0 / $dbu}] [expr {([$port yMin] + [$port yMax]) / 2.0 / $dbu}] \
+        [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set ends [concat [lrange $ends 2 3] [lrange $ends 0 1]]
+      }
+      lappend links [concat [list [$net getName]] $ends]
+    }
+  }
+  return $links
+}

@@ -9,13 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 scan_swap $scan_twins scan_en $scan_excluded
 
 # Size the outline
-# The width is fixed by the top's floorplan, two slices and a channel
-# across, and is a multiple of 0.432 um so that the M3 and M5 tracks and
-# the sites of every copy line up with the top's. The height follows
-# from 66% utilization, rounded up to a multiple of 2.16 um, which is a
-# whole and even number of rows and keeps the macros' M4 pins on track.
+# The width is set by the top's floorplan, which needs a spine of about
+# 95 um for its logic and stays near square with two slices and a
+# channel across. It is a multiple of 0.432 um so that the M3 and M5
+# tracks and the sites of every copy line up with the top's. The height
+# follows from 66% utilization, rounded up to a multiple of 2.16 um,
+# which is a whole and even number of rows and keeps the macros' M4 pins
+# on track.
 set utilization 0.66
-set width 139.968
+set width 152.928
 set height_step 2.16
 set figures [cell_figures]
 set needed [expr {([dict get $figures area_um2] + [dict get $figures macro_area_um2]) / $utilization}]
@@ -27,14 +29,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Place the partial-sum macros
 # Each store stands at the north end of its lane's column with its pin
 # edge toward the lane logic. Lanes 0 and 3 sit against the west and
-# east edges, and lanes 1 and 2 stand back to back on the centre line.
+# east edges, and lanes 1 and 2 stand back to back on the centre line,
+# 0.864 um apart. Abutted, their obstructions and supply bars met, which
+# the router's check counts against the layout.
 set macro_width 8.36
 set macro_height 33.6
+set macro_gap 0.864
 set macro_y [expr {$height - $macro_height}]
 set macro_places [dict create \
   0 [list 0 MY] \
-  1 [list [expr {$width / 2 - $macro_width}] R0] \
-  2 [list [expr {$width / 2}] MY] \
+  1 [list [expr {$width / 2 - $macro_width - $macro_gap / 2}] R0] \
+  2 [list [expr {$width / 2 + $macro_gap / 2}] MY] \
   3 [list [expr {$width - $macro_width}] R0]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $psum_macro} {

@@ -43,3 +43,8 @@ set_input_delay {*}$outside -min 0 $data_inputs
 # Spine outputs
 set_output_delay {*}$outside -max 300 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Chain outputs
+# The top carries each chain end about 290 um to a port of its own, which
+# has 300 ps outside, so the slice drives these pins within 180 ps.
+set_output_delay {*}$outside -max 480 [get_ports scan_out*]

@@ -13,12 +13,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # M2 loses a third of its tracks to the rails and pin access.
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M6 0.2
+file delete $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
+file delete $build_dir/reports/congestion.rpt
 global_route -end_incremental
 
 # Route in detail
@@ -28,14 +30,20 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build
 filler_placement $filler_cells
 global_connect
 
+# Write the layout before extraction, which drops the router's patches
+save_stage route
+
 # Extract and report
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 write_spef $build_dir/route.spef
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set in [open $build_dir/reports/route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $in]]
+set faults [dict create]
+foreach {figure report} {drc route_drc.rpt overflow congestion.rpt} {
+  if {$figure eq "overflow" && ![file exists $build_dir/reports/$report]} {
+    dict set faults overflow 0
+    continue
+  }
+  set in [open $build_dir/reports/$report]
+  dict set faults $figure [regexp -all -line {^violation type} [read $in]]
   close $in
 }
-report_stage route [dict create drc $violations]
-save_stage route
+report_stage route $faults 1
