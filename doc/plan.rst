@@ -436,7 +436,7 @@ rows), and every copy is placed on that grid so that the pins of all four
 copies land on the top's tracks.
 
 The spine is sized for the top's cells after placement at about 60% of
-its rows. The top's cells are planned at 11,000 um2 after the scan swap,
+its rows, which the clock tree and hold repair raise to at most 65%. The top's cells are planned at 11,000 um2 after the scan swap,
 repair and the clock tree, which needs 18,300 um2 of rows, and the macros
 with their halos take 11,500 um2. Over the die width that is a spine of
 94.5 um (175 rows). A square die then fixes the slice at 152.928 x

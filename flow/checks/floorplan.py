@@ -15,7 +15,9 @@ PIN_CHANNEL = 5.0
 SITE = (0.054, 0.27)
 MAX_ASPECT = 1.05
 MAX_CHANNEL = 10.0
-SPINE_SHARE = 0.60
+# The spine was sized for 60% at placement; the tree and hold repair add
+# about three points after it.
+SPINE_SHARE = 0.65
 
 TARGETS = {
     "mlp_slice": {
