@@ -504,6 +504,11 @@ package engine_reference;
       return gate_up_start(chunk + 2) - drain_beats();
     endfunction
 
+    // Stream position of the last gate/up beat
+    function int gate_up_last();
+      return gate_up_start(chunks() - 1) + 4 * blocks() - 1;
+    endfunction
+
     function int gate_up_beat(int chunk, int group, int block);
       return gate_up_start(chunk) + group * blocks() + block;
     endfunction

@@ -190,6 +190,11 @@ module mlp_engine_tb;
   endfunction
 
   // Transfers
+  function automatic bit gate_up_finished(int position);
+    return weight_position > position
+           || (weight_position == position && weight_beat > plan[position].gate_up_last());
+  endfunction
+
   function automatic void accept_activation();
     mlp_token token;
     if (act_position >= plan.size()) begin
@@ -199,6 +204,11 @@ module mlp_engine_tb;
     token = plan[act_position];
     if (act_beat == 0)
       token.load_start = cycle;
+
+    // check that the load's buffer has finished its gate/up beats
+    if (act_beat == 0 && act_position >= 2 && !gate_up_finished(act_position - 2))
+      fail($sformatf("%s: load started before the last gate/up beat of token %0d", shape_text(token),
+                     plan[act_position - 2].id));
     act_beat++;
     if (act_beat == token.blocks()) begin
       token.load_done = cycle;
@@ -1492,6 +1502,7 @@ module mlp_engine_tb;
       i = 32 * pacing.between(1, 8);
       o = 16 * pacing.between(1, 32);
       batch.push_back(new_token(d, i, o));
+      batch[n].pause_cycles[batch[n].gate_up_last()] = pacing.between(1, 4);
     end
     run_tokens(batch);
     wait_drained(40000);
