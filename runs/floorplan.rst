@@ -43,23 +43,29 @@ placed netlists of the runs named.
    * - RTL changes (port registers, 14-entry collector)
      - +2,500 um2 at synthesis, about +3,000 after the swap
      - estimate of the RTL change
-   * - top cells at placement, planned
-     - 11,000 um2
-     - 8,100 um2 after the swap and a third for repair and the tree
+   * - top cells after the clock tree, planned
+     - 11,600 um2
+     - 8,100 um2 after the swap and about 40% for repair and the tree
    * - spine rows needed at 60%
-     - 18,300 um2
-     - 11,000 / 0.60
+     - 19,300 um2
+     - 11,600 / 0.60
    * - spine macros with halos
      - 11,500 um2
      - 13 macros, 2 um and 1.08 um halos
    * - spine height
-     - 94.5 um (175 rows)
-     - (18,300 + 11,500) / 315.8 um, rounded to a row pair
+     - 99.9 um (185 rows)
+     - (19,300 + 11,500) / 315.8 um, rounded to a row pair
 
-For a square die, 2 x 5.4 um of port strips, two slice heights and
-94.5 um of spine must equal two slice widths and the 9.936 um channel.
-With the outline rule this gives a slice of 152.928 x 103.68 um (354
-and 48 steps) and a die of 315.792 x 312.66 um.
+The spine was first sized for 11,000 um2 at placement, 94.5 um. On the
+registered-port RTL the top's cells took 11,205 um2 at placement once all
+ingress registers stood in the spine's north rows, 63% of those rows, and
+the spine grew to 99.9 um (see the record of the engine on that RTL).
+
+For a square die, 2 x 5.4 um of port strips, two slice heights and the
+spine must equal two slice widths and the 9.936 um channel. With the
+outline rule this gives a slice of 152.928 x 103.68 um (354 and 48
+steps), chosen for the first spine of 94.5 um, and with the spine of
+99.9 um a die of 315.792 x 318.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -75,20 +81,21 @@ and 48 steps) and a die of 315.792 x 312.66 um.
      - 0.659
    * - spine
      - 64.8 um
-     - 94.5 um
+     - 99.9 um
    * - spine rows
      - about 7,300 um2 (estimated with the same halos)
-     - 17,725 um2, band gaps included
+     - 19,431 um2, band gaps included
    * - die
      - 289.872 x 304.56 um (1.051)
-     - 315.792 x 312.66 um (0.990)
+     - 315.792 x 318.06 um (1.007)
    * - die area
      - 88,283 um2
-     - 98,736 um2
+     - 100,441 um2
 
-The flow prints the spine's share as it goes. With the RTL in the work
-tree on top of c0a633a, the top's cells took 8,146 um2 after the scan
-swap (46% of the spine's rows) and 9,927 um2 after placement (56%).
+The flow prints the spine's share as it goes. On the RTL of 5914232 the
+top's cells took 8,412 um2 after the scan swap (43% of the spine's rows),
+10,904 um2 after placement (56%) and 12,134 um2 after the clock tree
+(62%, with 1,230 um2 of hold buffers).
 
 Slice at the new outline
 ------------------------
@@ -115,6 +122,7 @@ epilogue in red, in the columns that the floorplan gives them.
 Not checked
 -----------
 
-The top's placement and congestion at this size are in the top's
-congestion record. The die area grew by 12%. Static IR drop over the new
+The top's placement and congestion at this size are in the records of
+the top's congestion and of the engine on the registered-port RTL. The
+die area grew by 14%. Static IR drop over the new
 outline has not been run.

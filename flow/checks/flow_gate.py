@@ -88,7 +88,17 @@ def main():
     gate = Gate(args.level, read_pending(args.pending))
 
     # Find the last stage reached
-    stage = args.stage or next((name for name in STAGES if os.path.exists(os.path.join(args.build, f"{name}.metrics"))), None)
+    # Figures of a later stage that are older than those of the stage
+    # before it were left by an earlier run and do not count.
+    stage = args.stage
+    if stage is None:
+        previous = 0.0
+        for name in reversed(STAGES):
+            path = os.path.join(args.build, f"{name}.metrics")
+            if not os.path.exists(path) or os.path.getmtime(path) < previous:
+                break
+            previous = os.path.getmtime(path)
+            stage = name
     if stage is None:
         gate.say(f"FAIL: no stage figures in {args.build}")
         print("0 passed, 1 failed")
