@@ -396,7 +396,7 @@ between, and no chunk waits.
 Floorplan
 ---------
 
-The die is a near-square rectangle of 315.792 x 312.66 um. Four slices sit
+The die is a near-square rectangle of 315.792 x 318.06 um. Four slices sit
 2 x 2 above and below a central east-west spine that holds the top's logic
 and its 13 macros. The north strip takes the weight and activation ports,
 which face the router, and the south strip the partial-sum and register
@@ -415,7 +415,7 @@ ports and the clock entry.
      - 152.928 x 103.68 each, 9.936 apart
      - R0, pins on their south edge
    * - spine
-     - 315.792 x 94.5
+     - 315.792 x 99.9
      - 13 macros in a central band, the top's logic above and below
    * - slices 2 and 3
      - 152.928 x 103.68 each
@@ -439,8 +439,11 @@ The spine is sized for the top's cells after placement at about 60% of
 its rows, which the clock tree and hold repair raise to at most 65%. The top's cells are planned at 11,000 um2 after the scan swap,
 repair and the clock tree, which needs 18,300 um2 of rows, and the macros
 with their halos take 11,500 um2. Over the die width that is a spine of
-94.5 um (175 rows). A square die then fixes the slice at 152.928 x
-103.68 um. The channels between the slices and between a slice and the
+94.5 um (175 rows), and a square die then fixes the slice at 152.928 x
+103.68 um. Once the weight ingress registers of all four slices took the
+spine's north rows under their slices' columns, the placed cells filled
+63% of those rows, so the spine was grown by 5.4 um to 99.9 um (185 rows)
+with the slices unchanged, for an aspect ratio of 1.007. The channels between the slices and between a slice and the
 spine are plain and 9.936 um or less.
 
 Slice
@@ -459,10 +462,12 @@ Spine
 The activation code macros (two stacked a column) and the scale file sit
 at the centre beside the broadcast registers. The h banks go two west and
 two east. Every macro turns its pins toward the centre and faces a channel
-of at least 5 um. The weight ingress registers of slices 0 and 2 lie in
-the west half and those of slices 1 and 3 in the east half, under their
-slices' pins. The weight pins on the north edge stand at the x of the
-slice pin that each bit feeds.
+of at least 5 um. The weight ingress registers of every slice take the
+spine's north rows, each under the column of its port, those of slices 0
+and 2 in the west half and those of slices 1 and 3 in the east half. The
+weight pins on the north edge share out the free stretches between the
+supply stacks over the slices, each at most 18 um from the x of the slice
+pin that its bit feeds.
 
 Routing layers
 ~~~~~~~~~~~~~~
