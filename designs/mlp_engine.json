@@ -70,7 +70,8 @@
   "macros": [
     "fakeram7_128x64",
     "fakeregfile_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mlp_slice"
   ],
   "platform": "asap7",
   "flow": {

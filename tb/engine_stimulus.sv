@@ -210,28 +210,34 @@ package engine_stimulus;
       return {negative, 8'(lsb_exponent + 150), magnitude[22:0]};
     endfunction
 
-    // Set the four block values of one gate or up row of a D = 128 token
-    function void set_row(mlp_token token, int chunk, int group, int lane, bit [31:0] values [4]);
-      for (int block = 0; block < 4; block++)
+    // Set the block values of one gate or up row of a palette token
+    function void set_row(mlp_token token, int chunk, int group, int lane, bit [31:0] values [8]);
+      for (int block = 0; block < token.blocks(); block++)
         token.set_weight_block(token.gate_up_beat(chunk, group, block), lane, value_block(values[block], 127));
     endfunction
 
-    // Random token of D = 128 on palette activations
-    function mlp_token palette_token(int id, int i, int o);
+    // Give a row one value in its first block
+    function void set_row_value(mlp_token token, int chunk, int group, int lane, bit [31:0] value);
+      set_row(token, chunk, group, lane, '{value, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0});
+    endfunction
+
+    // Random token of D = 128 or 256 on palette activations
+    function mlp_token palette_token(int id, int d, int i, int o);
       mlp_token token;
-      token = make_token(id, 128, i, o);
+      token = make_token(id, d, i, o);
       token.regular = 1'b0;
-      for (int block = 0; block < 4; block++)
+      for (int block = 0; block < token.blocks(); block++)
         token.activation[block] = palette_block(127);
       return token;
     endfunction
 
-    // Gate rows that cancel to a few units of their last place, either
-    // between the two pair sums or inside the first pair, with up rows of
-    // four random values
+    // Gate rows that cancel to a few units of their last place, between
+    // the two pair sums, inside the first pair or in the first partial
+    // sum, with up rows of eight random values
     function mlp_token cancellation_token(int id);
       mlp_token token;
-      bit [31:0] values [4];
+      bit [31:0] values [8];
+      int kind;
       bit negative;
       int exponent;
       int offset;
@@ -239,7 +245,7 @@ package engine_stimulus;
       int row;
       longint unsigned low;
 
-      token = palette_token(id, 64, 32);
+      token = palette_token(id, 256, 64, 32);
       for (int chunk = 0; chunk < 2; chunk++)
         for (int group = 0; group < 4; group++)
           for (int pair = 0; pair < 8; pair++) begin
@@ -249,9 +255,11 @@ package engine_stimulus;
             offset = chance(50) ? 22 : between(6, 22);
             difference = between(1, 3);
             low = next() % (64'd1 << offset);
+            kind = below(4);
 
             // build the gate row
-            if (chance(70)) begin
+            values = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+            if (kind < 2) begin
               values[0] = exact_fp32(negative, 1, exponent + offset);
               values[1] = exact_fp32(negative, low, exponent);
               values[2] = exact_fp32(!negative, 1, exponent + offset);
@@ -259,15 +267,13 @@ package engine_stimulus;
               token.intended_row[2 * row] = exact_fp32(!negative, 64'(difference), exponent);
             end else begin
               values[0] = exact_fp32(negative, (64'd1 << offset) + low, exponent);
-              values[1] = exact_fp32(!negative, (64'd1 << offset) + low - 64'(difference), exponent);
-              values[2] = 32'h0;
-              values[3] = 32'h0;
+              values[kind == 2 ? 1 : 4] = exact_fp32(!negative, (64'd1 << offset) + low - 64'(difference), exponent);
               token.intended_row[2 * row] = exact_fp32(negative, 64'(difference), exponent);
             end
             set_row(token, chunk, group, 2 * pair, values);
 
             // build the up row
-            for (int block = 0; block < 4; block++)
+            for (int block = 0; block < 8; block++)
               values[block] = exact_fp32(chance(30), (64'd1 << 23) | 64'(below(1 << 23)), between(-25, -23));
             set_row(token, chunk, group, 2 * pair + 1, values);
           end
@@ -277,15 +283,15 @@ package engine_stimulus;
     // Rows whose h hangs on one rounding decision. Every gate value is at
     // least 16, where the sigmoid is exactly 1, so h is g * u rounded once.
     // In chunks 0 to 2, u is T = 1.ab010001 x 2^x or one unit above it,
-    // and an exact tie or a sticky bit in one of the lane's adders decides
-    // which. 16T lies on a BF16 tie whose even side lies on an E4M3 tie, so
-    // one unit of u moves an element of the requantized block. In chunks 3
-    // to 11, g * u lies above such a BF16 tie by less than 2^33 units of the
-    // product of the two significands, so a small loss in the exact product
-    // moves an element too.
+    // and an exact tie or a sticky bit in one of the lane's three adders
+    // decides which. 16T lies on a BF16 tie whose even side lies on an
+    // E4M3 tie, so one unit of u moves an element of the requantized block.
+    // In chunks 3 to 11, g * u lies above such a BF16 tie by less than 2^33
+    // units of the product of the two significands, so a small loss in the
+    // exact product moves an element too.
     function mlp_token tie_token(int id);
       mlp_token token;
-      bit [31:0] values [4];
+      bit [31:0] values [8];
       bit [31:0] gate;
       bit [31:0] tie;
       bit [31:0] half;
@@ -302,7 +308,7 @@ package engine_stimulus;
       longint unsigned midpoint;
       bit [7:0] kept;
 
-      token = palette_token(id, 384, 32);
+      token = palette_token(id, 256, 384, 32);
       for (int chunk = 0; chunk < 12; chunk++)
         for (int group = 0; group < 4; group++)
           for (int pair = 0; pair < 8; pair++) begin
@@ -318,21 +324,25 @@ package engine_stimulus;
               half = exact_fp32(negative, 1, exponent - 24);
               over = exact_fp32(negative, (64'd1 << 23) + 1, exponent - 47);
               gate = exact_fp32(1'b0, 1, 4);
-              kind = below(10);
-              values = '{32'h0, 32'h0, 32'h0, 32'h0};
+              kind = below(14);
+              values = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
               case (kind)
-                0: values = '{tie, half, 32'h0, 32'h0};
-                1: values = '{half, tie, 32'h0, 32'h0};
-                2: values = '{32'h0, 32'h0, tie, half};
-                3: values = '{32'h0, 32'h0, half, tie};
-                4: values = '{tie, 32'h0, half, 32'h0};
-                5: values = '{32'h0, half, 32'h0, tie};
-                6: values = '{tie, over, 32'h0, 32'h0};
-                7: values = '{over, tie, 32'h0, 32'h0};
-                8: values = '{32'h0, 32'h0, over, tie};
-                default: values = '{tie, 32'h0, over, 32'h0};
+                0: values[0:1] = '{tie, half};
+                1: values[0:1] = '{half, tie};
+                2: values[2:3] = '{tie, half};
+                3: values[2:3] = '{half, tie};
+                4: values[0:3] = '{tie, 32'h0, half, 32'h0};
+                5: values[0:3] = '{32'h0, half, 32'h0, tie};
+                6: values[0:1] = '{tie, over};
+                7: values[0:1] = '{over, tie};
+                8: values[2:3] = '{over, tie};
+                9: values[0:3] = '{tie, 32'h0, over, 32'h0};
+                10: values[0:4] = '{tie, 32'h0, 32'h0, 32'h0, half};
+                11: values[0:4] = '{half, 32'h0, 32'h0, 32'h0, tie};
+                12: values[1:5] = '{tie, 32'h0, 32'h0, 32'h0, over};
+                default: values[2:6] = '{over, 32'h0, 32'h0, 32'h0, tie};
               endcase
-              up_round = kind >= 6;
+              up_round = (kind >= 6 && kind <= 9) || kind >= 12;
               token.intended_row[2 * row + 1] = exact_fp32(negative, pattern + 64'(up_round), exponent - 23);
               token.intended_h[row] = {negative, 8'(exponent + 131), 7'(kept + 8'(up_round))};
             end else begin
@@ -352,11 +362,12 @@ package engine_stimulus;
               end while (up_significand < (64'd1 << 23) || up_significand >= (64'd1 << 24)
                          || up_significand * gate_significand == midpoint);
               gate = exact_fp32(1'b0, gate_significand, -19);
-              values = '{exact_fp32(negative, up_significand, exponent - 23), 32'h0, 32'h0, 32'h0};
+              values = '{exact_fp32(negative, up_significand, exponent - 23), 32'h0, 32'h0, 32'h0,
+                         32'h0, 32'h0, 32'h0, 32'h0};
               token.intended_h[row] = {negative, 8'(lead + exponent + 85), 7'(kept + 8'd1)};
             end
 
-            set_row(token, chunk, group, 2 * pair, '{gate, 32'h0, 32'h0, 32'h0});
+            set_row_value(token, chunk, group, 2 * pair, gate);
             set_row(token, chunk, group, 2 * pair + 1, values);
             token.intended_row[2 * row] = gate;
           end
@@ -365,10 +376,11 @@ package engine_stimulus;
 
     // Down sums whose second chunk decides a rounding through the sticky
     // bit alone. The h values of each chunk requantize to a palette block,
-    // so that the down weights can spell any block value. The first block
-    // value of an output is even in its last place, and the second lies
-    // 4 to 24 binades below it, with a one at the guard position and
-    // another below the adder's frame.
+    // so that the down weights can spell any block value. In three beats
+    // of four, the first block value of an output is even in its last
+    // place, and the second lies 4 to 24 binades below it, with a one at
+    // the guard position and another below the adder's frame. The fourth
+    // beat adds a random value.
     function mlp_token store_rounding_token(int id);
       mlp_token token;
       bit [31:0] first;
@@ -382,7 +394,7 @@ package engine_stimulus;
       longint unsigned significand;
       longint unsigned margin;
 
-      token = palette_token(id, 64, 128);
+      token = palette_token(id, 128, 64, 128);
       magnitude_exponent[0] = between(-1, 1);
       magnitude_exponent[1] = magnitude_exponent[0] + between(1, 3);
 
@@ -391,14 +403,12 @@ package engine_stimulus;
         for (int group = 0; group < 4; group++)
           for (int pair = 0; pair < 8; pair++) begin
             index = 8 * group + pair;
-            set_row(token, chunk, group, 2 * pair, '{exact_fp32(1'b0, 1, 4), 32'h0, 32'h0, 32'h0});
+            set_row_value(token, chunk, group, 2 * pair, exact_fp32(1'b0, 1, 4));
             if (index < 18) begin
-              set_row(token, chunk, group, 2 * pair + 1,
-                      '{exact_fp32(1'b0, 1, magnitude_exponent[chunk] + index - 21), 32'h0, 32'h0, 32'h0});
+              set_row_value(token, chunk, group, 2 * pair + 1, exact_fp32(1'b0, 1, magnitude_exponent[chunk] + index - 21));
               token.intended_h[32 * chunk + index] = {1'b0, 8'(magnitude_exponent[chunk] + index + 110), 7'h00};
             end else begin
-              set_row(token, chunk, group, 2 * pair + 1,
-                      '{exact_fp32(1'b0, 7, magnitude_exponent[chunk] - 6), 32'h0, 32'h0, 32'h0});
+              set_row_value(token, chunk, group, 2 * pair + 1, exact_fp32(1'b0, 7, magnitude_exponent[chunk] - 6));
               token.intended_h[32 * chunk + index] = {1'b0, 8'(magnitude_exponent[chunk] + 127), 7'h60};
             end
           end
