@@ -20,9 +20,7 @@ proc hook_net_layers {nets layers} {
 }
 
 # Leave out the router's cures of wires that neighbours throw
-# No constraint or limit of the sign-off asks for them. At the top the
-# router spent over ten minutes moving the port trunks over the slices
-# apart, one net at a time, which their density leaves no room for.
+# No constraint or limit of the sign-off asks for them.
 proc hook_before_detailed_route {} {
   set_signoff_parts -noise_cures 0
 }
