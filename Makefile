@@ -160,7 +160,7 @@ $(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb flow/mlp_engine/route.tcl $(EN
 	$(stamp)
 $(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/route.odb flow/mlp_engine/eco.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
-$(ENGINE_DIR)/final.inputs: $(ENGINE_DIR)/route.odb flow/mlp_engine/final.tcl $(ENGINE_FLOW) FORCE
+$(ENGINE_DIR)/final.inputs: $(ENGINE_DIR)/eco.odb flow/mlp_engine/final.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/%.odb: $(ENGINE_DIR)/%.inputs
@@ -179,16 +179,21 @@ engine-final: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.gds
 engine: engine-final
 
 # Checks of the layouts
-# Each level is checked at the last stage that it reached: final, else
-# route, else place. A level that has not been placed fails.
-last_stage = $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(1)/$(stage).metrics),$(stage))) none)
+# The floorplan targets are held on the placed layout, before hold repair
+# and the clock tree add their cells. The flavour check and the flow gate
+# take each level's last stage, the one whose figures were written last.
+# A level that has not been placed fails, and every check runs before the
+# target fails.
+last_stage = $(basename $(notdir $(firstword $(shell ls -t $(1)/*.metrics 2>/dev/null) none)))
 
 flow-checks:
-	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def
-	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def --lef $(SLICE_DIR)/views/mlp_slice.lef
-	python3 flow/checks/vt_share.py $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def
-	python3 flow/checks/flow_gate.py --level mlp_slice --build $(SLICE_DIR) --pending signoff/pending
-	python3 flow/checks/flow_gate.py --level mlp_engine --build $(ENGINE_DIR) --pending signoff/pending
+	@status=0; \
+	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/place.def || status=1; \
+	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/place.def --lef $(SLICE_DIR)/views/mlp_slice.lef || status=1; \
+	python3 flow/checks/vt_share.py $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def || status=1; \
+	python3 flow/checks/flow_gate.py --level mlp_slice --build $(SLICE_DIR) --pending signoff/pending || status=1; \
+	python3 flow/checks/flow_gate.py --level mlp_engine --build $(ENGINE_DIR) --pending signoff/pending || status=1; \
+	exit $$status
 
 checks: flow-checks
 

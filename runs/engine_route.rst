@@ -2,11 +2,11 @@ Engine clock tree and routing
 =============================
 
 The top of 5914232 went through the clock tree, global and detailed
-routing and the final checks (mlp_engine.23 to mlp_engine.25). ``make
-engine-final`` leaves the top's ``final.*`` and its GDS, with the
-slices' layout merged in. The routing settings below were found on runs
-of the top's RTL as it stood in the work tree just before that commit,
-whose spine and logic differ little.
+routing, a timing change on the routed layout and the final checks
+(mlp_engine.23 to mlp_engine.27). ``make engine-final`` leaves the top's
+``final.*`` and its GDS, with the slices' layout merged in. The routing
+settings below were found on runs of the top's RTL as it stood in the
+work tree just before that commit, whose spine and logic differ little.
 
 Clock tree
 ----------
@@ -33,8 +33,8 @@ Global route
        closer than the detailed router could follow
    * - M4 to M7 closed in the north channel
      - its free tracks drew hundreds of weight trunks from the slices
-       beside it; five passes without timing left 17,051 violations with
-       the channel open and 74 with it closed
+       beside it. Five passes without timing left 17,051 violations with
+       the channel open and 74 with it closed.
    * - M7 closed at the supply stacks over the slices
      - the global route saw one or two tracks where the stacks leave
        none and ran a trunk down each stack column (772 edges over,
@@ -98,17 +98,37 @@ that step.
      - 12,651
      - 5.6%
      - 0
-   * - mlp_engine.25
+   * - mlp_engine.26
+     - eco
+     - -5.3
+     - -0.05
+     - +9.0
+     - 91,127
+     - 12,908
+     - 5.7%
+     - 0
+   * - mlp_engine.27
      - final
-     - -26.2
-     - -1.28
-     - +0.8
-     - 87,631
-     - 12,651
-     - 5.6%
+     - -5.3
+     - -0.05
+     - +9.0
+     - 91,127
+     - 12,908
+     - 5.7%
      - 0
 
-Shift mode meets setup by 9.3 ns and hold by 0.8 ps. The final stage
+Timing change on the routed layout
+----------------------------------
+
+On the extracted wires of the route, the setup repair closed most of the
+miss by sizing 356 cells, from -26.2 ps to -5.4 ps, and did not stall as
+it had on the global routes. Hold repair to 10 ps then added 3,495
+buffers, the incremental route closed in seven passes, and the final
+layout is taken from this stage. A second run of the whole flow from
+synthesis gave the same figures at every stage and the same route
+report, byte for byte.
+
+Shift mode meets setup by 9.3 ns and hold by 9.0 ps. The final stage
 found no antenna violation, no rule violation by the router's check, no
 net without wire, no unconstrained endpoint and no open supply pin. The
 GDS holds 214 cells under ``mlp_engine``, with the three memory masters
@@ -122,8 +142,7 @@ allowed empty::
 Failing paths
 -------------
 
-The routed top misses setup by 26.2 ps, within 5% of the period, on two
-groups of paths::
+After routing the top missed setup by 26.2 ps on two groups of paths::
 
     u_h_buffer.g_bank[1].u_bank.u_macro/rd_out[194] (fakeram7_64x256)    594.4
     max_length34139/Y (BUFx2_ASAP7_75t_L)                                781.3
@@ -134,14 +153,17 @@ groups of paths::
 The h banks stand at the ends of the spine and are clocked 35 ps after
 the requantizer, and their read data crosses 120 um through a string of
 small buffers that the design repair put in at placement. The slices'
-drains into the collector's queue miss by up to 24.8 ps. The flow gate
-fails the top on ``mlp_engine:slack:setup/func/slow`` until this is
-closed or listed as pending.
+drains into the collector's queue missed by up to 24.8 ps. After the
+timing change the worst paths are the same h bank reads, at -5.3 ps, and
+``psum_ready`` into the collector's output stage, at -5.2 ps. The flow
+gate holds ``mlp_engine:slack:setup/func/slow`` as pending.
 
 Not checked
 -----------
 
-No repair on the extracted wires was kept, and no sign-off run was made
-on this layout. The figures rest on the slices' abstract and Liberty
-views and on typical-only views of the memories; flat timing across the
-levels has not been run.
+No sign-off run was made on this layout, and the spine's cells stand at
+66% of its rows after the hold buffers of three repairs. The figures
+rest on the slices' abstract and Liberty views and on typical-only views
+of the memories. Flat timing across the levels has not been run. The
+clock tree puts the top's registers up to 62 ps apart by the timer,
+which may exceed the sign-off's 30 ps for registers on port paths.

@@ -14,8 +14,8 @@ Sizes
 
 The slice keeps its rule: cells and macros at 66% of the outline, a width
 that is a multiple of 0.432 um and a height that is a multiple of
-2.16 um. The spine is sized for the top's cells after placement at 60%
-of the spine's rows, which are the rows between the slices less the
+2.16 um. The spine is sized for the top's cells after the clock tree at
+60% of the spine's rows, which are the rows between the slices less the
 macros and their halos. The figures below come from the synthesized and
 placed netlists of the runs named.
 
@@ -110,7 +110,7 @@ changes came before the full run:
   layout. They are now 0.864 um apart.
 * The slice's chain outputs have 180 ps inside the slice, since the top
   carries each of them about 290 um to a port of its own that keeps
-  300 ps outside (see the top's placement record).
+  300 ps outside (see the record of the top's congestion).
 
 The full run is in the slice sign-off layout record.
 
@@ -124,5 +124,5 @@ Not checked
 
 The top's placement and congestion at this size are in the records of
 the top's congestion and of the engine on the registered-port RTL. The
-die area grew by 14%. Static IR drop over the new
-outline has not been run.
+die area grew by 14%. Static IR drop over the new outline has not been
+run.

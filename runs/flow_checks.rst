@@ -18,10 +18,10 @@ left. These targets serve it.
      - the top's routed layout, ``route.odb``, ``route.def`` and
        ``route.v``
    * - ``make engine-final``
-     - the top's ``final.*`` and its GDS with the slice's layout merged in
+     - the top's ``final.*`` and its GDS with the slice's layout merged
+       in, from the timing change on its routed layout (``eco.*``)
    * - ``make flow-checks``
-     - nothing; runs the checks below on each level's last stage and
-       fails when one fails
+     - nothing. It runs the checks below and fails when one fails.
 
 Each stage's figures stand in ``<stage>.metrics`` beside its database:
 slack by mode and corner, cells, area, utilization, threshold flavours,
@@ -34,14 +34,15 @@ Checks
 ------
 
 ``flow/checks/floorplan.py``
-   Holds the placed or final layout to the floorplan targets: the slice's
+   Holds the placed layout, before hold repair and the clock tree add
+   their cells, to the floorplan targets: the slice's
    grid and utilization, pin edges and layers, macro orientation and pin
    channels, the top's die aspect within 1.05, channels of at most 10 um,
    the top's cells at 60% or less of the spine's rows, the slices'
    orientation and grid, routing layers and supply straps.
 ``flow/checks/vt_share.py``
-   Holds each level to 25% SLVT cells and LVT flops, clock gates and
-   clock tree cells.
+   Holds each level's last stage to 25% SLVT cells and LVT flops, clock
+   gates and clock tree cells.
 ``flow/checks/flow_gate.py``
    Reads the flow's own figures and log of the last stage reached and
    fails on a constraint that matches nothing, an unconstrained endpoint,
@@ -74,11 +75,14 @@ away::
     [mlp_engine] FAIL: top cells in the spine 9896 um2, 111.7% of its rows (8858 um2)
     40 passed, 3 failed
 
-On the final slice the gate passes all ten items.
+On the final slice the gate passes all ten items. On the final top it
+passes nine and holds setup in functional mode, which misses by 5.3 ps,
+as pending. ``make flow-checks`` runs every check and fails if any
+failed.
 
 Not checked
 -----------
 
-The gate reads the flow's figures; it repeats none of the sign-off's
+The gate reads the flow's figures and repeats none of the sign-off's
 checks. Global route overflow is printed but not judged, since the
 detailed route decides.

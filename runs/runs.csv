@@ -37,3 +37,5 @@ mlp_engine.22,mlp_engine,place,0.0,0.0,-19.9,-,-,10904.0,70169,0.834,3.1,554d2f0
 mlp_engine.23,mlp_engine,cts,0.0,0.0,10.0,-,-,12134.2,81736,0.846,6.0,554d2f0-dirty
 mlp_engine.24,mlp_engine,route,-26.2,-1278.2,0.8,36,0,12651.1,87631,0.851,5.6,bd6c4d2-dirty
 mlp_engine.25,mlp_engine,final,-26.2,-1278.2,0.8,36,0,12651.1,87631,0.851,5.6,2887e3e-dirty
+mlp_engine.26,mlp_engine,eco,-5.3,-46.4,9.0,-,0,12908.0,91127,0.853,5.7,f1b6d70-dirty
+mlp_engine.27,mlp_engine,final,-5.3,-46.4,9.0,36,0,12908.0,91127,0.853,5.7,f1b6d70-dirty

@@ -7,9 +7,9 @@ import os
 import re
 import sys
 
-STAGES = ("final", "route", "cts", "place", "floorplan")
-ROUTED = ("final", "route")
-CLOCKED = ("final", "route", "cts")
+STAGES = ("final", "eco", "route", "cts", "place", "floorplan")
+ROUTED = ("final", "eco", "route")
+CLOCKED = ("final", "eco", "route", "cts")
 MODES = ("func", "shift")
 PATTERNS = os.path.join(os.path.dirname(__file__), "..", "..", "tools", "log_patterns.tsv")
 
@@ -88,14 +88,17 @@ def main():
     gate = Gate(args.level, read_pending(args.pending))
 
     # Find the last stage reached
-    # Figures of a later stage that are older than those of the stage
-    # before it were left by an earlier run and do not count.
+    # A level skips stages that it does not use. Figures of a later stage
+    # that are older than those of the stage before them were left by an
+    # earlier run and do not count.
     stage = args.stage
     if stage is None:
         previous = 0.0
         for name in reversed(STAGES):
             path = os.path.join(args.build, f"{name}.metrics")
-            if not os.path.exists(path) or os.path.getmtime(path) < previous:
+            if not os.path.exists(path):
+                continue
+            if os.path.getmtime(path) < previous:
                 break
             previous = os.path.getmtime(path)
             stage = name
@@ -130,7 +133,8 @@ def main():
             gate.check("routing:unrouted", count == 0, f"{count:.0f} signal nets without wire")
             count = number(figures, "drc")
             gate.check("routing:violations", count == 0, f"{count:.0f} router rule violations")
-            gate.say(f"note: {number(figures, 'overflow'):.0f} global route overflows")
+            if "overflow" in figures:
+                gate.say(f"note: {number(figures, 'overflow'):.0f} global route overflows")
         else:
             gate.say(f"note: {stage} is not routed, so wires and router rules are not judged")
 

@@ -19,11 +19,19 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_drc.rpt
+flow_hook before_detailed_route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
+  -output_drc $build_dir/reports/eco_drc.rpt
 filler_placement $filler_cells
 global_connect
 
+# Write the layout before extraction, which drops the router's patches
+save_stage eco
+
+# Extract and report
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 write_spef $build_dir/eco.spef
-report_stage eco
-save_stage eco
+set in [open $build_dir/reports/eco_drc.rpt]
+set faults [dict create drc [regexp -all -line {^violation type} [read $in]]]
+close $in
+report_stage eco $faults 1

@@ -1,7 +1,7 @@
 # Engine final layout
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 dict for {mode sdc} $sdc_files {

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route globally and repair on the routes
 # M2 loses a third of its tracks to the rails and pin access. M7 keeps a
-# quarter of its tracks back: at a tenth the global route packed trunks
+# quarter of its tracks back. At a tenth the global route packed trunks
 # where the detailed router could not follow, and five passes left 22,395
 # violations against 17,051.
 set_global_routing_layer_adjustment M2 0.35

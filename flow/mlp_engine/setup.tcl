@@ -27,8 +27,9 @@ set pin_layers {M5 M7}
 # Upper supply straps
 # M8 and M9 straps of both supplies, centred every 10.8 um from the
 # offset. The via stacks from M9 down to the slices' M6 pins are one cut
-# column wide, and their 0.528 um of M7 shuts the tracks under each
-# strap over the whole slice, so the north pins keep clear of them.
+# column wide, and their 0.288 um landing on M7 shuts the tracks beside
+# it over the whole slice. The pins and the global route keep 0.3 um
+# clear of a 0.528 um column at each stack.
 set strap_width 1.6
 set strap_pitch 21.6
 set strap_offset 2.0
