@@ -54,3 +54,7 @@ fakeram7_64x256 = 5.0          # estimate per 64x256 macro
 [[goal]]
 figure = "bench_shard_cycles"  # 4,096 x 896 shard: 21,504 beats plus at most 3%
 max = 22149
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 315.792 x 318.06 um around four slices at 66% utilization
+max = 100441

@@ -24,3 +24,7 @@ uncertainty_ns = [0.010, 0.020]
 
 [power.macro_mw]
 fakeregfile_128x64 = 3.0       # estimate per 128x64 macro
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 152.928 x 103.68 um, 66% utilization
+max = 15856
