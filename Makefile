@@ -237,4 +237,5 @@ clean-engine:
 # Tests, checks and sign-off runs
 include tests/checks.mk
 include flow/flat/flat.mk
+include eco/eco.mk
 include ci/test.mk
