@@ -510,24 +510,32 @@ module chunk_scoreboard (
     end
   end
 
-  // Follow the load and the buffers
+  // Follow the load
+  // The flag gets a value in every cycle, because a branch that left it
+  // unassigned gave the equivalence reference an open value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+    end else begin
+      loading <= allocate | (loading & ~load_finish);
+    end
+  end
+
+  // Follow the buffers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_pointer <= 2'd0;
       load_block <= 7'd0;
       load_remaining <= 8'd0;
-      loading <= 1'b0;
       buffer_busy <= 2'b00;
       buffer_loaded <= 2'b00;
       live_count <= 3'd0;
     end else begin
       if (allocate) begin
-        loading <= 1'b1;
         load_block <= 7'd1;
         load_remaining <= shape_blocks - 8'd1;
         buffer_busy[load_pointer[0]] <= 1'b1;
       end else if (load_finish) begin
-        loading <= 1'b0;
         load_block <= 7'd0;
         load_pointer <= load_pointer + 2'd1;
         buffer_loaded[load_pointer[0]] <= 1'b1;
