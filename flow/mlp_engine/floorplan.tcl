@@ -28,7 +28,11 @@ set width [expr {2 * $slice_width + $channel}]
 set height [expr {2 * $strip + 2 * $slice_height + $spine}]
 set spine_y [expr {$strip + $slice_height}]
 flow_progress "die $width x $height um, channel $channel um, spine $spine um, aspect [format %.3f [expr {$height / $width}]]"
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The rows stop one row short of the north and south edges. A rail on the
+# die's edge gets no vias to the straps, and the north row's ground rail,
+# under the port buffers, read 122 mV of drop fed along the rail alone.
+set row_height 0.27
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the slices
@@ -145,6 +149,31 @@ dict for {side members} $ingress {
   flow_progress "$side ingress: [llength $members] registers in the rows from $low um"
 }
 
+# Give the activation code write registers the rows below the ingress
+# They take each act_data bit from its trunk, so they stand under the
+# pins, those of bits 0 to 131 under slice 0 and the rest under slice 1.
+# Placed by the code macros at the band, 90 um on from the trunk's end,
+# the port paths missed by 14 ps.
+set code_writes [dict create west {} east {}]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_activation_buffer\.code_write_data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+    dict lappend code_writes [expr {$index % 256 < 132 ? "west" : "east"}] $inst
+  }
+}
+set code_rows 5.4
+set code_low [expr {$low - $code_rows}]
+dict for {side members} $code_writes {
+  set x [expr {$side eq "west" ? 0 : $east_x}]
+  set region [odb::dbRegion_create $block code_write_$side]
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($code_low * $dbu)}] \
+    [expr {round(($x + $slice_width) * $dbu)}] [expr {round($low * $dbu)}]
+  set group [odb::dbGroup_create $region code_write_$side]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  flow_progress "$side code writes: [llength $members] registers in the rows from $code_low um"
+}
+
 # Give the partial-sum output stage the south rows
 # Its two output slots (1,024 registers) and the select copies drive the
 # south pins over slices 2 and 3. Spread over the whole spine with the
@@ -203,10 +232,11 @@ foreach bterm [$block getBTerms] {
 # evenly over the tracks that the supply stacks leave free, the trunks
 # take about 60% of them everywhere and jog in the spine's rows to their
 # registers.
-set stack_margin 0.3
+set stack_margin 0.05
 set stacks {}
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch / 2}]} {
-  lappend stacks [list [expr {$x - $stack_width / 2 - $stack_margin}] [expr {$x + $stack_width / 2 + $stack_margin}]]
+foreach column [stack_columns $width] {
+  lassign $column left right
+  lappend stacks [list [expr {$left - $stack_margin}] [expr {$right + $stack_margin}]]
 }
 proc spread_pins {items low high stacks edge} {
 

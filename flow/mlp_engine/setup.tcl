@@ -25,15 +25,35 @@ set clock_layers M4-M7
 set pin_layers {M5 M7}
 
 # Upper supply straps
-# M8 and M9 straps of both supplies, centred every 10.8 um from the
-# offset. The via stacks from M9 down to the slices' M6 pins are one cut
-# column wide, and their 0.288 um landing on M7 shuts the tracks beside
-# it over the whole slice. The pins and the global route keep 0.3 um
-# clear of a 0.528 um column at each stack.
+# M8 straps of both supplies centred every 10.8 um, and M9 straps every
+# 8.1 um, placed alike at both die edges. The M8 offset keeps M8 out of
+# both port strips, where a 1.6 um M8 strap barred the stacks of the
+# other supply from the strip's M6 straps. The via stacks from M9 down to
+# M6 have three cut columns, a 0.968 um landing on M7 that shuts the
+# tracks beside it over the whole slice, 1.208 um with the spacing.
 set strap_width 1.6
 set strap_pitch 21.6
-set strap_offset 2.0
-set stack_width 0.528
+set strap_offset 7.9
+set top_pitch 16.2
+set top_offset 3.996
+set stack_width 1.208
+
+# Supply stack columns on M7
+# Each stack's landing and the spacing beside it, widened to the global
+# route's gcells, which are 0.57 um wide from the die's edge. The pins keep
+# out of these columns and the global route closes them, so no gcell that
+# holds a trunk is cut short by a stack.
+set gcell_size 0.57
+proc stack_columns {die_width} {
+  global top_offset top_pitch stack_width gcell_size
+  set columns {}
+  for {set x $top_offset} {$x < $die_width} {set x [expr {$x + $top_pitch / 2}]} {
+    set left [expr {$gcell_size * floor(($x - $stack_width / 2) / $gcell_size)}]
+    set right [expr {$gcell_size * ceil(($x + $stack_width / 2) / $gcell_size)}]
+    lappend columns [list $left $right]
+  }
+  return $columns
+}
 
 # Macros by master
 set bank_master fakeram7_64x256
