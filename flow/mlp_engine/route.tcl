@@ -37,8 +37,12 @@ foreach layer {M4 M5 M6 M7} {
 # The stacks down to the slices' M6 pins leave no track there, with the
 # spacing to their M7, but the global route saw one or two and ran a
 # trunk down each such column over the whole slice, to a register that
-# stood below it.
-set stack_reach [expr {$stack_width / 2 + 0.3}]
+# stood below it. Each closed column spans whole gcells. Closed to the
+# pins' margin instead, it cut the gcells of the pins nearest each stack
+# to three tracks or fewer, and their trunks overflowed them down the
+# whole slice (150 gcell edges). The adjustment takes only gcells that
+# the region passes beyond, so it reaches 0.2 um past the column. Drawn
+# to the column's edges, it left the edge gcells open (739 gcell edges).
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} {
@@ -47,9 +51,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set low [expr {double([$box yMin]) / $dbu}]
   set high [expr {double([$box yMax]) / $dbu}]
-  for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch / 2}]} {
-    set left [expr {max($x - $stack_reach, double([$box xMin]) / $dbu)}]
-    set right [expr {min($x + $stack_reach, double([$box xMax]) / $dbu)}]
+  foreach column [stack_columns $die_width] {
+    lassign $column left right
+    set left [expr {max($left - 0.2, double([$box xMin]) / $dbu)}]
+    set right [expr {min($right + 0.2, double([$box xMax]) / $dbu)}]
     if {$left < $right} {
       set_global_routing_region_adjustment [list $left $low $right $high] -layer M7 -adjustment 1.0
     }
@@ -57,14 +62,17 @@ foreach inst [$block getInsts] {
 }
 file delete $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
+file copy -force $build_dir/reports/congestion.rpt $build_dir/reports/congestion_first.rpt
 estimate_parasitics -global_routing
 
 # Repair hold on the routes
 # Setup is repaired at the clock tree stage only. On the global routes
 # the setup repair made no gain on the top's 70 ps miss and then stalled
-# for over ten minutes, whatever moves it was allowed.
-repair_timing -hold -hold_margin 10
+# for over ten minutes, whatever moves it was allowed. The incremental
+# session opens before the repair, so that the repair's buffers are
+# routed as its edits.
 global_route -start_incremental
+repair_timing -hold -hold_margin 10
 detailed_placement
 file delete $build_dir/reports/congestion.rpt
 global_route -end_incremental
