@@ -237,5 +237,6 @@ clean-engine:
 # Tests, checks and sign-off runs
 include tests/checks.mk
 include flow/flat/flat.mk
+include flow/views.mk
 include eco/eco.mk
 include ci/test.mk
