@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_DIR ?= $(BUILD)/ci
 
-.PHONY: test test-model test-function test-layout test-checks test-early signoff
+.PHONY: test test-model test-function test-lanes test-layout test-checks test-early signoff
 
-test: test-model test-function test-layout test-checks test-early
+test: test-model test-function test-lanes test-layout test-checks test-early
 
 # Run the reference model's self-tests
 test-model:
@@ -17,6 +17,10 @@ test-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/mlp_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/mlp_engine-function
 	$(SIGNOFF) run signoff/mlp_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/mlp_slice-function
+
+# Lint, elaborate and run the engine with two-lane slices
+test-lanes:
+	$(MAKE) lanes
 
 # Lay out both levels to their final stage
 test-layout:

@@ -73,7 +73,11 @@ in the specification. Bench runs are named by their ``+test`` argument.
      - minor
      - ``LANES`` is 4 or 2, and a slice keeps four stores and a 128-bit
        drain. Only 4 is built.
-     - not covered: elaboration of ``LANES`` = 2 is open
+     - ``make lanes``, a miss: both levels elaborate with two-lane
+       slices, but the lint finds the 128-bit drain fed from 64 bits,
+       since the RTL gives each lane its own store and so keeps two, and
+       ``small_o`` fails on unknown partial sums, since the epilogue
+       reads lanes 2 and 3; the engine has no lane count of its own
    * - DR-9
      - ``I`` = 0 or ``O`` = 0 gives no work order, and the drain resends old
        sums.

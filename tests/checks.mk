@@ -1,8 +1,10 @@
 # Netlist, scan and reset checks
 
 FAULTS_DIR = $(BUILD)/checks/faults
+LANES_DIR = $(BUILD)/lanes
+LANES_PENDING ?= tests/lanes/pending
 
-.PHONY: equivalence scan-shift reset-xcheck fault-checks
+.PHONY: equivalence scan-shift reset-xcheck fault-checks lanes
 
 # Prove each level's last netlist against the RTL
 # The levels run one after the other, and both run when the first fails.
@@ -20,6 +22,19 @@ scan-shift:
 # Look for unknown outputs of the engine around reset
 reset-xcheck:
 	tools/reset_xcheck.sh
+
+# Lint, elaborate and run the engine with two-lane slices
+# The four-lane copy must pass every step, which shows that the copy and
+# the judging work. Each two-lane step that fails must stand in the
+# pending list with its cause, and a listed step that passes fails.
+lanes:
+	@mkdir -p $(LANES_DIR)
+	@status=0; \
+	for count in 4 2; do \
+	  tools/lanes.sh $$count > $(LANES_DIR)/lanes$$count.log 2>&1; \
+	  python3 tests/lanes/judge.py $(LANES_DIR)/lanes$$count.log $(LANES_PENDING) $$count || status=1; \
+	done; \
+	exit $$status
 
 # Run each check on a spoiled input
 # The slice netlist gets one gate changed and one flop of chain 0 left
