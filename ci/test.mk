@@ -41,9 +41,44 @@ test-early: test-layout
 	$(SIGNOFF) run signoff/mlp_engine.toml --early $(ENGINE_DIR)/place.def --out $(CI_DIR)/mlp_engine-early
 
 # Sign off every level from a clean build
-signoff: slice-final engine-final
-	$(SIGNOFF) run signoff/mlp_slice.toml
-	$(SIGNOFF) run signoff/mlp_engine.toml
-	$(MAKE) equivalence
-	$(MAKE) scan-shift
-	$(MAKE) reset-xcheck
+# Each step runs whatever the steps before it gave, and its output goes to
+# a log of its own. The summary lists every step, and the target fails
+# once all have run if any of them failed. Each sign-off run has its own
+# folder, and the top's levels check finds its slice's run in the folder
+# beside its own, on the same GDS.
+SIGNOFF_ALL ?= $(BUILD)/signoff-all
+SIGNOFF_CORES ?= $(THREADS)
+
+# $(1) step name, $(2) command
+define signoff_step
+	@echo "signoff: running $(1)"; \
+	mkdir -p $(SIGNOFF_ALL)/logs; \
+	start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_ALL)/logs/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	line=$$(grep -h '^SIGNOFF' $(SIGNOFF_ALL)/logs/$(1).log | tail -n 1); \
+	printf '%-18s %-4s %4d min  %s\n' $(1) $$verdict $$minutes "$$line" | tee -a $(SIGNOFF_ALL)/summary.txt
+endef
+
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ALL)/$(1)
+
+signoff:
+	@rm -rf $(SIGNOFF_ALL)/logs $(SIGNOFF_ALL)/summary.txt
+	$(call signoff_step,slice-layout,$(MAKE) slice-final)
+	$(call signoff_step,engine-layout,$(MAKE) engine-final)
+	$(call signoff_step,slice-signoff,$(call signoff_run,mlp_slice))
+	$(call signoff_step,engine-signoff,$(call signoff_run,mlp_engine))
+	$(call signoff_step,equivalence,$(MAKE) equivalence)
+	$(call signoff_step,scan-shift,$(MAKE) scan-shift)
+	$(call signoff_step,reset-xcheck,$(MAKE) reset-xcheck)
+	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
+	$(call signoff_step,flow-checks,$(MAKE) flow-checks)
+	$(call signoff_step,views,$(MAKE) views)
+	$(call signoff_step,eco-slice,$(MAKE) eco-slice)
+	$(call signoff_step,eco-slice-signoff,$(call signoff_run,mlp_slice_eco))
+	$(call signoff_step,eco-engine,$(MAKE) eco-engine)
+	$(call signoff_step,eco-engine-signoff,$(call signoff_run,mlp_engine_eco))
+	$(call signoff_step,eco-views,$(MAKE) views-eco)
+	@echo "signoff: summary in $(SIGNOFF_ALL)/summary.txt"
+	@cat $(SIGNOFF_ALL)/summary.txt
+	@! grep -q '^[^ ]* *FAIL ' $(SIGNOFF_ALL)/summary.txt
