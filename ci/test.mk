@@ -44,8 +44,9 @@ test-early: test-layout
 # Each step runs whatever the steps before it gave, and its output goes to
 # a log of its own. The summary lists every step, and the target fails
 # once all have run if any of them failed. Each sign-off run has its own
-# folder, and the top's levels check finds its slice's run in the folder
-# beside its own, on the same GDS.
+# folder, and the top's levels check is pointed at its slice's run there,
+# which must have judged the same GDS. The changed top's configuration
+# names its slice's run itself.
 SIGNOFF_ALL ?= $(BUILD)/signoff-all
 SIGNOFF_CORES ?= $(THREADS)
 
@@ -67,7 +68,7 @@ signoff:
 	$(call signoff_step,slice-layout,$(MAKE) slice-final)
 	$(call signoff_step,engine-layout,$(MAKE) engine-final)
 	$(call signoff_step,slice-signoff,$(call signoff_run,mlp_slice))
-	$(call signoff_step,engine-signoff,$(call signoff_run,mlp_engine))
+	$(call signoff_step,engine-signoff,$(call signoff_run,mlp_engine) -D slice_report=$(SIGNOFF_ALL)/mlp_slice/report.json)
 	$(call signoff_step,equivalence,$(MAKE) equivalence)
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift)
 	$(call signoff_step,reset-xcheck,$(MAKE) reset-xcheck)

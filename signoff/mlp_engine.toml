@@ -2,6 +2,10 @@ include = "signoff/mlp_engine.limits.toml"
 design = "designs/mlp_engine.json"
 patience = 4
 
+# The slice's whole sign-off run, which the levels check reads
+[vars]
+slice_report = "build/signoff/mlp_slice/report.json"
+
 [files]
 synth = "build/mlp_engine/synth.v"
 def = "build/mlp_engine/final.def"
@@ -35,6 +39,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[macro]]
 name = "mlp_slice"
+report = "$slice_report"
 lef = "build/mlp_slice/views/mlp_slice.lef"
 gds = "build/mlp_slice/final.gds"
 lib = { slow = "build/mlp_slice/views/mlp_slice_slow.lib", typical = "build/mlp_slice/views/mlp_slice_typical.lib", fast = "build/mlp_slice/views/mlp_slice_fast.lib" }
