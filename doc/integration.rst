@@ -356,8 +356,9 @@ views are extracted and timed as the flow does, and the sign-off read
 For the layouts with the partial-sum saturation change, ``make views-eco``
 runs the same rules on build/mlp_slice_eco and build/mlp_engine_eco into
 build/views-eco/. ``VIEWS_SLICE``, ``VIEWS_ENGINE`` and ``VIEWS_DIR`` name
-the folders for any other pair. This path has not been run, since the
-changed layouts were not built yet.
+the folders for any other pair. The changed layouts were not built yet,
+so ``make views-eco`` has not run. The same rules pointed at other folders
+holding the final layouts wrote byte-identical timing models.
 
 Open items
 ----------
