@@ -329,8 +329,8 @@ each corner's name so that a corner's model, netlist and parasitics go
 together. The sign-off also extracted one set for all corners.
 
 ``make views`` on ``mlp_slice.15`` and ``mlp_engine.45`` read back every
-file. The worst setup slack over both modes, with the views' own
-parasitics, was:
+file (Hand-off views and the two-lane check). The worst setup slack over
+both modes, with the views' own parasitics, was:
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ Open items
    * - slices at ``LANES`` = 2
      - both levels elaborate, the lint finds the drain half driven and
        the testbench fails on unknown partial sums
-     - ``make lanes``
+     - ``make lanes`` (Hand-off views and the two-lane check)
    * - memories
      - typical views, power estimates and empty layouts
      - every run
