@@ -356,9 +356,10 @@ views are extracted and timed as the flow does, and the sign-off read
 For the layouts with the partial-sum saturation change, ``make views-eco``
 runs the same rules on build/mlp_slice_eco and build/mlp_engine_eco into
 build/views-eco/. ``VIEWS_SLICE``, ``VIEWS_ENGINE`` and ``VIEWS_DIR`` name
-the folders for any other pair. The changed layouts were not built yet,
-so ``make views-eco`` has not run. The same rules pointed at other folders
-holding the final layouts wrote byte-identical timing models.
+the folders for any other pair. ``make views-eco`` ran once, on changed
+layouts that were still being closed, and read every view back (Hand-off
+views and the two-lane check). Rerun it on the recorded changed layouts
+before you use those views.
 
 Open items
 ----------
@@ -394,5 +395,5 @@ Open items
      - not timed, none provided
      -
    * - views of the changed layouts
-     - rules written, not run
-     -
+     - built once on unrecorded layouts
+     - ``make views-eco``

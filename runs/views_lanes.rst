@@ -37,8 +37,11 @@ Shapes that reach past the edge make the GDS 23 nm taller than the
 slice's outline and 46 nm taller than the die. The abstracts' obstructions
 are clipped to the outlines. Run a second time on links to the same
 layouts in other folders, the rules wrote byte-identical timing models.
-``make views-eco`` did not run, since the layouts with the saturation
-change were not built.
+``make views-eco`` ran once on the layouts with the saturation change as
+they stood while that change was being laid out, which have no run
+number yet. Every view was read back, the slice with 119,446 instances
+(70 more) and +17.3 ps at the slow corner, +74.3 ps typical and +100.2 ps
+fast, and the top with the same figures as above.
 
 The read-back was seen to fail three ways. Its first version counted the
 supply pins against the Liberty and failed every corner (``the LEF has
