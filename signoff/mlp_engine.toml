@@ -2,14 +2,16 @@ include = "signoff/mlp_engine.limits.toml"
 design = "designs/mlp_engine.json"
 patience = 4
 
-# The slice's whole sign-off run, which the levels check reads
+# The slice's whole sign-off run, which the levels check reads, and the
+# top's build folder
 [vars]
 slice_report = "build/signoff/mlp_slice/report.json"
+engine_dir = "build/mlp_engine"
 
 [files]
-synth = "build/mlp_engine/synth.v"
-def = "build/mlp_engine/final.def"
-gds = "build/mlp_engine/final.gds"
+synth = "$engine_dir/synth.v"
+def = "$engine_dir/final.def"
+gds = "$engine_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -108,6 +108,8 @@ if missing:
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+# Leave the dates out, so that a stream of the same layout gives the same bytes
+save.gds2_write_timestamps = False
 save.select_cell(top_index)
 layout.write(gds_file, save)
 progress(f"wrote {gds_file} with {len(used)} cells under {top.name}")
