@@ -470,6 +470,10 @@ two east. Every macro turns its pins toward the centre and faces a channel
 of at least 5 um. The weight ingress registers of every slice take the
 spine's north rows, each under the column of its port, those of slices 0
 and 2 in the west half and those of slices 1 and 3 in the east half. The
+activation code write registers take the 5.4 um of rows below them, each
+under the half whose pins carry its bit, so that an activation trunk ends
+at its register and the write to the code macros at the band has a cycle
+of its own. The
 weight pins on the north edge share out the free stretches between the
 supply stacks over the slices, each at most 18 um from the x of the slice
 pin that its bit feeds.
@@ -482,23 +486,78 @@ vertical, so the north inputs reach the spine as an M7 trunk over slices 0
 and 1 and the partial sums leave over slices 2 and 3. M8 and M9 carry
 power only.
 
+Slices 0 and 1 are 305.856 um wide together, which is 4,779 M7 tracks at
+the 0.064 um pitch. The supply stacks from M9 to the slices' M6 pins stand
+in 38 columns over them, one under each M9 strap. Each column is the
+stack's 0.968 um landing with the spacing beside it (1.208 um), widened to
+the global route's 0.57 um gcells, and the 38 take 67.3 um. That leaves
+238.6 um, or 3,728 tracks, and 2,796 once the router keeps a quarter of
+them back. The 2,444 north pins each start one trunk over these slices,
+which fills 87% of the routable tracks and 66% of the free ones. The pins
+keep out of the columns, and the global route closes the columns, so no
+trunk lands in a gcell that a stack shortens.
+
+The nets that cross the spine's centre line (the weight bits of slices 2
+and 3 from their ingress registers, the broadcast to slices 2 and 3, the
+h writes of slices 2 and 3, and the partial sums of slices 0 and 1 to the
+collector) pass the macro band on M5 and M7, over the macros and through
+the channels beside them. They are about 2,500, against some 9,000 M5 and
+M7 tracks across the die, less the supply straps and stacks, so the cut
+is not the limit.
+
 Power
 ~~~~~
 
 The slices have M1 and M2 rails, M5 straps every 2.7 um and M6 straps
 every 5.4 um, with their supply pins on M6. A slice's rows start one row
 above its south edge, since a rail on the die edge gets no vias to the
-straps. The top has its own rails and M5 and M6 straps in the spine and
-strips, M8 horizontal straps every 21.6 um over the spine and strips, and
-M9 vertical straps every 21.6 um over the whole die, which are its supply
-pins. The M8 pattern loses every strap within 2 um of a slice edge, so one
-more M8 strap of each net stands 3.5 um inside each edge of the spine, VDD
-in the north and VSS in the south. The top's M6 straps also meet M9 in via
-stacks, and it reaches the slices' M6 pins from M9 by stacks of two cut
-columns. M7 carries no straps. The north strip has an M8 strap of VDD only,
-so its rows reach VSS along the rails from the channel. The static drop budget of 3% per
-rail is shared as 1% inside a slice and 2% at the top, because the drops
-of the two levels add. The macro power estimates are 3 mW for each 128x64
+straps, and for the same reason the top's rows stop one row short of the
+die's north and south edges. The top has its own rails and M5 and M6
+straps in the spine and strips, M8 horizontal straps every 21.6 um over
+the spine, and M9 vertical straps every 16.2 um of each supply over the
+whole die, which are its supply pins. The M8 pattern is offset so that no
+M8 strap lies in either port strip. An M8 strap there barred the other
+supply's stacks from the strip's M6 straps, and the north strip's ground
+then read 122 mV of drop along its rails. The top's M6 straps and the
+slices' M6 pins meet each M9 strap in a via stack of three cut columns.
+Over the memories the top adds M5 straps every 1.08 um, which meet each
+M4 supply bar of a macro several times. M7 carries no straps.
+
+The static drop budget of 3% per rail is shared as 1% inside a slice and
+2% (14 mV at 0.7 V) at the top, because the drops of the two levels add.
+The grid is sized from the currents of the sign-off's power run
+(568.5 mW on ``mlp_engine.45``): 101.5 mW a slice, 145 mA at 0.7 V, and
+about 160 mW for the top's own cells and macros. The via resistances are
+8.2 ohm a cut on V6 and V7 and 6.3 ohm on V8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - current
+     - resistance
+     - drop
+   * - stack of one cut column (3, 3 and 2 cuts)
+     - 0.8 mA
+     - 8.6 ohm
+     - 6.9 mV
+   * - stack of three cut columns (9, 9 and 6 cuts)
+     - 0.8 mA
+     - 2.9 ohm
+     - 2.3 mV
+   * - slice M6 pin between two stacks, 8.1 um apart
+     - 0.8 mA
+     - 0.7 ohm
+     - 0.6 mV
+
+A slice has 19 M6 pins of each supply and about 9.5 M9 straps of each
+supply over it, so about 180 stacks share its 145 mA, 0.8 mA each. Spread
+so, the slice's pins would stand about 3 mV from the M9 straps. In the
+sign-off's drop analysis of ``mlp_engine.45`` the current was not spread
+so: the M9 column nearest the middle of slice 0 took 62 mA of its 137 mA,
+and the slices' pins read 27.7 mV with stacks of one cut column and M9
+every 21.6 um. The grid is sized against that reading, with three cut
+columns and M9 every 16.2 um. The macro power estimates are 3 mW for each 128x64
 macro and 5 mW for each 64x256 macro.
 
 Clock

@@ -59,3 +59,6 @@ mlp_engine.42,mlp_engine,final,0.0,0.0,8.2,3000,0,12621.2,88325,0.851,7.3,d6d3ab
 mlp_engine.43,mlp_engine,route,-64.7,-5814.1,-0.7,3683,0,12019.1,81945,0.845,6.6,bb442f4
 mlp_engine.44,mlp_engine,eco,-7.1,-23.9,-1.2,-,0,12304.7,85707,0.847,6.6,bb442f4
 mlp_engine.45,mlp_engine,final,-7.1,-23.9,-1.2,3683,0,12304.7,85707,0.847,6.6,bb442f4
+mlp_engine.46,mlp_engine,route,-10.8,-10.8,-3.7,1,0,11998.0,81611,0.846,6.7,0be7792-dirty
+mlp_engine.47,mlp_engine,eco,0.0,0.0,10.6,-,0,12331.5,86346,0.849,6.5,0be7792-dirty
+mlp_engine.48,mlp_engine,final,0.0,0.0,10.6,1,0,12331.5,86346,0.849,6.5,0be7792-dirty
