@@ -148,6 +148,30 @@ since a command takes effect two cycles after the reset at the earliest and
 the stale adder work ends about eight cycles before a new block reaches
 that adder.
 
+Slice, fifth whole run
+----------------------
+
+The GDS stream wrote the date into every stream, so a second stream of the
+same layout gave other bytes, and the top's ``levels`` check, which holds
+the slice's GDS to the one that its sign-off judged, would have failed
+after any rebuild. The stream now leaves the dates out, and two streams
+of ``mlp_slice.15`` gave the same bytes. The same layout, streamed so,
+passed whole again in 22 minutes at four jobs (0be7792, build/so_full/slice7)::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  ir           2 of 2 items passed, 1294 s
+    PASS  mutants      2 of 2 items passed, 1460 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 109 (control): rtl/dot_lane.sv:115: reset_n stuck at 1 as the condition of 'adder_valid <= '0;', in the logic of g_lane[2].u_lane.adder_valid
+    SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +19.1 ps, hold +9.0 ps and 101.5 mW are those of the fourth run.
+With both benches 30 of 30 mutants were caught (one more was proved
+equivalent) and 19 of 20 in control; the design's own bench alone catches
+27 of 30 and 18 of 20. The lane 2 ``adder_valid`` reset survives as
+before.
+
 Top, first run
 --------------
 

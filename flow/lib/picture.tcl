@@ -24,6 +24,11 @@ lappend script "gui::set_display_controls {Layers/*} visible false"
 lappend script "gui::set_display_controls {Nets/*} visible false"
 lappend script "gui::set_display_controls {Shape Types/Routing/*} visible false"
 lappend script "gui::set_display_controls {Misc/Scale bar} visible true"
+foreach layer [split [string trim [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : ""}]]] {
+  lappend script "gui::set_display_controls {Layers/$layer} visible true"
+  lappend script "gui::set_display_controls {Nets/Signal} visible true"
+  lappend script "gui::set_display_controls {Shape Types/Routing/*} visible true"
+}
 lappend script "gui::fit"
 set colour 0
 foreach pattern $groups {
