@@ -488,12 +488,13 @@ power only.
 
 Slices 0 and 1 are 305.856 um wide together, which is 4,779 M7 tracks at
 the 0.064 um pitch. The supply stacks from M9 to the slices' M6 pins stand
-in 38 columns over them, one under each M9 strap. Each column is the
-stack's 0.968 um landing with the spacing beside it (1.208 um), widened to
-the global route's 0.57 um gcells, and the 38 take 67.3 um. That leaves
-238.6 um, or 3,728 tracks, and 2,796 once the router keeps a quarter of
-them back. The 2,444 north pins each start one trunk over these slices,
-which fills 87% of the routable tracks and 66% of the free ones. The pins
+in 52 columns over them, one under each M9 strap. Each column is the
+stack's 0.628 um landing with the spacing beside it (0.868 um), widened
+to the global route's 0.57 um gcells, and the 52 take 75.8 um. That
+leaves 230.0 um, or 3,594 tracks, and 2,695 once the router keeps a
+quarter of them back. The 2,444 north pins each start one trunk over
+these slices, which fills 91% of the routable tracks and 68% of the free
+ones. The pins
 keep out of the columns, and the global route closes the columns, so no
 trunk lands in a gcell that a stack shortens.
 
@@ -513,52 +514,72 @@ every 5.4 um, with their supply pins on M6. A slice's rows start one row
 above its south edge, since a rail on the die edge gets no vias to the
 straps, and for the same reason the top's rows stop one row short of the
 die's north and south edges. The top has its own rails and M5 and M6
-straps in the spine and strips, M8 horizontal straps every 21.6 um over
-the spine, and M9 vertical straps every 16.2 um of each supply over the
-whole die, which are its supply pins. The M8 pattern is offset so that no
-M8 strap lies in either port strip. An M8 strap there barred the other
-supply's stacks from the strip's M6 straps, and the north strip's ground
-then read 122 mV of drop along its rails. The top's M6 straps and the
-slices' M6 pins meet each M9 strap in a via stack of three cut columns.
+straps in the spine and strips, M8 horizontal straps every 21.6 um of
+each supply over the spine, and M9 vertical straps over the whole die,
+which are its supply pins. The M8 pattern is offset so that no M8 strap
+lies in either port strip. An M8 strap there barred the other supply's
+stacks from the strip's M6 straps, and the north strip's ground then read
+122 mV of drop along its rails. The top's M6 straps and the slices' M6
+pins meet each M9 strap in a via stack of two cut columns, with four,
+four and three cuts on V6, V7 and V8 (3.1 ohm). Its M7 landing is 0.628
+um wide, within M7's width limit of 0.64 um, which three columns broke.
 Over the memories the top adds M5 straps every 1.08 um, which meet each
-M4 supply bar of a macro several times. M7 carries no straps.
+M4 supply bar of a macro several times, and over the banks and code
+macros these meet the M8 straps too. M7 carries no straps.
 
-The static drop budget of 3% per rail is shared as 1% inside a slice and
-2% (14 mV at 0.7 V) at the top, because the drops of the two levels add.
-The grid is sized from the currents of the sign-off's power run
-(568.5 mW on ``mlp_engine.45``): 101.5 mW a slice, 145 mA at 0.7 V, and
-about 160 mW for the top's own cells and macros. The via resistances are
-8.2 ohm a cut on V6 and V7 and 6.3 ohm on V8.
+The M9 straps are placed from the blocks below them. The sign-off's drop
+analysis feeds each block's current into its supply pins at each pin's
+middle and, for a slice, at both of its ends (on ``mlp_engine.45`` the M9
+column nearest the middle of slice 0 took 62 mA of its 137 mA), so a
+strap stands at each such place:
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - current
-     - resistance
-     - drop
-   * - stack of one cut column (3, 3 and 2 cuts)
-     - 0.8 mA
-     - 8.6 ohm
-     - 6.9 mV
-   * - stack of three cut columns (9, 9 and 6 cuts)
-     - 0.8 mA
-     - 2.9 ohm
-     - 2.3 mV
-   * - slice M6 pin between two stacks, 8.1 um apart
-     - 0.8 mA
-     - 0.7 ohm
-     - 0.6 mV
+   * - place
+     - straps
+   * - middle of each slice
+     - VSS, with VDD 4.2 um to either side
+   * - middle of each code macro
+     - VDD, with VSS 4.2 um to either side
+   * - west and east die edges
+     - VDD at the edge, VSS 4.2 um inside
+   * - channel between slices 0 and 1, over the scale file
+     - VDD at the middle, VSS 0.8 um inside each slice, VDD 4.2 um beyond
 
-A slice has 19 M6 pins of each supply and about 9.5 M9 straps of each
-supply over it, so about 180 stacks share its 145 mA, 0.8 mA each. Spread
-so, the slice's pins would stand about 3 mV from the M9 straps. In the
-sign-off's drop analysis of ``mlp_engine.45`` the current was not spread
-so: the M9 column nearest the middle of slice 0 took 62 mA of its 137 mA,
-and the slices' pins read 27.7 mV with stacks of one cut column and M9
-every 21.6 um. The grid is sized against that reading, with three cut
-columns and M9 every 16.2 um. The macro power estimates are 3 mW for each 128x64
-macro and 5 mW for each 64x256 macro.
+Between these the supplies alternate at most 8.5 um apart, which gives
+53 straps, 26 over each slice. 4.2 um is the closest that the grid
+generator keeps two straps.
+
+The static drop budget of 3% per rail is shared as 1% inside a slice and
+2% (14 mV at 0.7 V) at the top, because the drops of the two levels add.
+The grid is sized from the currents of the sign-off's power run
+(567.7 mW on ``mlp_engine.48``): 101.5 mW a slice, 145 mA at 0.7 V, and
+about 160 mW for the top's own cells and macros. The via resistances are
+8.2 ohm a cut on V6 and V7 and 6.3 ohm on V8, and a 0.288 um M6 pin has
+1.32 ohm a micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - one cut column, M9 every 10.8 um (``mlp_engine.45``)
+     - 27.7 mV at the slices' pins
+     - 122 mV in the north strip
+   * - three cut columns, M9 every 8.1 um, strips cleared (``mlp_engine.48``)
+     - 14.1 mV at the code macros
+     - 15.0 mV at the slices' pins
+   * - the present grid, on the layout of ``mlp_engine.48``
+     - 12.4 mV at the slices' pins
+     - 11.5 mV at the code macros
+
+The last row was computed by the open tool's drop analysis with the power
+of each instance from the sign-off's run on ``mlp_engine.48``; it
+reproduced that run's figures on the earlier grid to 0.1 mV. The macro
+power estimates are 3 mW for each 128x64 macro and 5 mW for each 64x256
+macro.
 
 Clock
 ~~~~~

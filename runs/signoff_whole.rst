@@ -442,3 +442,53 @@ lines and 99.8% of branches, and the mutants 28 of 30 and 20 of 20.
      - no VSS strap on M8 reaches the strip, and the port trunk buffers
        of the routed repair stand there
      - open
+
+Top, seventh run
+----------------
+
+The closure layout ``mlp_engine.48`` (0be7792; see runs/engine_closure.rst)
+was judged whole in 31 minutes at eight jobs (build/so_full/engine5), with
+the slice's fifth run as its ``levels`` reference::
+
+    FAIL  slack        42 of 43 items passed, 232 s
+            fail pending/setup/func/SS: nothing fails under the pending row mlp_engine:slack:setup/func/SS: remove the row
+    OPEN  ir           0 of 2 items passed, 620 s
+            fail drop/VDD: 2.0073 % (at most 2), 14.1 mV at u_activation_buffer.g_buffer[0].g_part[3].u_codes.u_macro (131.912, 170.304)
+            fail drop/VSS: 2.1493 % (at most 2), 15 mV at u_slice0 (76.464, 245.378)
+    FAIL  drc          3 of 4 items passed, 1682 s
+            fail rule/M7.W.2: 386 of 'Max. horizontal width of M7 : 640nm' at (117.40, 178.98) in mlp_engine, (117.40, 184.38) in mlp_engine, (109.30, 184.77) in mlp_engine and 383 more; stock blocks have none
+    FAIL  record       14 of 16 items passed, 0 s
+            fail setup_slack_ns: 0.015051, recorded as -0.013828 (within 0.0136)
+    SIGNOFF FAIL mlp_engine (not signed off): 26 passed; failed: drc, slack, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup passed (+15.1 ps) and hold passed (+10.2 ps), so the pending row of
+setup was taken out. The drop fell from 3.95% and 17.4% to 2.01% and
+2.15%, still over 2%. The three-column stacks' M7 landing, 0.968 um wide,
+broke M7's width limit of 0.64 um at every stack that the deck's windows
+held. The record check compared the figures with runs/signoff.csv, which
+still held those of the sixth run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause
+     - change
+   * - M7.W.2
+     - three cut columns on the M6 to M9 stacks
+     - two columns of four, four and three cuts at a vertical cut pitch
+       of 0.078 um, 3.1 ohm against 2.9 ohm with three columns
+   * - drop, VSS at the slices' pins
+     - the analysis feeds a slice's current in at the middle and both
+       ends of each M6 pin, 3 to 8.5 um from the nearest VSS strap
+     - M9 straps placed at those points (see the specification, Power)
+   * - drop, VDD at the code macros
+     - each macro's current enters at its pins' middle, up to 8 um from
+       the nearest VDD strap; the banks' and code macros' M5 straps met
+       M6 alone
+     - a VDD strap over each code macro's middle, and their M5 straps
+       joined to M8
+   * - record
+     - runs/signoff.csv held the sixth run's figures
+     - the figures of the run that is kept
+

@@ -234,7 +234,7 @@ foreach bterm [$block getBTerms] {
 # registers.
 set stack_margin 0.05
 set stacks {}
-foreach column [stack_columns $width] {
+foreach column [stack_columns] {
   lassign $column left right
   lappend stacks [list [expr {$left - $stack_margin}] [expr {$right + $stack_margin}]]
 }

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set low [expr {double([$box yMin]) / $dbu}]
   set high [expr {double([$box yMax]) / $dbu}]
-  foreach column [stack_columns $die_width] {
+  foreach column [stack_columns] {
     lassign $column left right
     set left [expr {max($left - 0.2, double([$box xMin]) / $dbu)}]
     set right [expr {min($right + 0.2, double([$box xMax]) / $dbu)}]
