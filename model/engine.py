@@ -105,7 +105,9 @@ def build_act_beats(codes, scales):
 
 # Token run
 
-def run_token(shape, act_beats, weight_beats):
+def run_token(shape, act_beats, weight_beats, saturate=False):
+    """Return the token's results. saturate takes the stores' rule of the
+    saturation change, under which no partial sum is infinite."""
     if len(act_beats) != shape.blocks:
         raise ValueError(f"{len(act_beats)} activation beats for D = {shape.D}")
     if len(weight_beats) != shape.beats:
@@ -148,7 +150,7 @@ def run_token(shape, act_beats, weight_beats):
             j = first // 4
             chunks[j] = mx.pack_act_block(*mx.requantize(h[32 * j:32 * j + 32]))
 
-    psums = [mx.down_sum(products) for products in output_products]
+    psums = [mx.down_sum(products, saturate) for products in output_products]
     beats = [mx.pack_psum_beat(psums[16 * n:16 * n + 16]) for n in range(shape.psum_beats)]
     return TokenResult(h, chunks, beats)
 

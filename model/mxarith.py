@@ -3,6 +3,7 @@
 import silu_table
 
 FP32_NAN = 0x7FC00000
+FP32_LARGEST = 0x7F7FFFFF
 BF16_NAN = 0x7FC0
 BLOCK = 32
 LANES = 16
@@ -124,10 +125,21 @@ def row_result(products):
     return fp32_add(fp32_add(partial[0], partial[1]), fp32_add(partial[2], partial[3]))
 
 
-def down_sum(products):
-    total = products[0]
+def store_value(bits, saturate=False):
+    """Return the value that a partial-sum store writes.
+
+    With saturate, an infinity is written as the largest finite value of
+    its sign, as from the saturation change on. NaN is written unchanged.
+    """
+    if saturate and fp32_is_inf(bits):
+        return (bits & 0x80000000) | FP32_LARGEST
+    return bits
+
+
+def down_sum(products, saturate=False):
+    total = store_value(products[0], saturate)
     for value in products[1:]:
-        total = fp32_add(total, value)
+        total = store_value(fp32_add(total, value), saturate)
     return total
 
 

@@ -54,7 +54,7 @@ def check_work_order():
     return failures
 
 
-def check_token(seed, dims, bad_stream):
+def check_token(seed, dims, bad_stream, saturate=False):
     shape = engine.Shape(*dims)
     rng = np.random.default_rng(seed)
     x_codes, x_scales, weights = engine.random_token(rng, shape)
@@ -68,7 +68,7 @@ def check_token(seed, dims, bad_stream):
         streamed["down"] = tuple(np.roll(matrix, 1, axis=0) for matrix in weights["down"])
     act_beats = engine.build_act_beats(x_codes, x_scales)
     weight_beats = engine.build_weight_stream(shape, streamed)
-    result = engine.run_token(shape, act_beats, weight_beats)
+    result = engine.run_token(shape, act_beats, weight_beats, saturate)
 
     # Bound h by BF16 rounding, the sigmoid table and FP32 sums
     x = engine.dequantize(engine.e4m3_float(x_codes), x_scales)
@@ -105,16 +105,80 @@ def check_token(seed, dims, bad_stream):
     return 0 if passed else 1
 
 
+LARGEST = float(np.float32(3.4028234663852886e38))
+# Block values from here up round to infinity
+OVERFLOW = 2.0**128 - 2.0**103
+
+
+def check_saturation(seed, saturate):
+    """Drive half the outputs past the FP32 range with large down scales.
+
+    The partial sums must match float64 sums that are clamped to the largest
+    finite value after every chunk, with a block value beyond the range
+    taken as infinite.
+    """
+    shape = engine.Shape(64, 128, 64)
+    rng = np.random.default_rng(seed)
+    x_codes, x_scales, weights = engine.random_token(rng, shape)
+    act_beats = engine.build_act_beats(x_codes, x_scales)
+    first = engine.run_token(shape, act_beats, engine.build_weight_stream(shape, weights), saturate)
+
+    # Put the block values of the even outputs near 2^127 from the chunks' scales
+    codes, scales = weights["down"]
+    scales = scales.copy()
+    chunk_scale = np.array([mx.unpack_act_block(bits)[1] for bits in first.chunks])
+    scales[::2] = np.clip(372 - chunk_scale + rng.integers(-2, 3, size=scales[::2].shape), 1, 254)
+    weights["down"] = (codes, scales)
+    result = engine.run_token(shape, act_beats, engine.build_weight_stream(shape, weights), saturate)
+
+    # Sum each chunk's block values in float64
+    chunk_codes = []
+    chunk_scales = []
+    for bits in result.chunks:
+        block_codes, block_scale = mx.unpack_act_block(bits)
+        chunk_codes += block_codes
+        chunk_scales.append(block_scale)
+    h_quantized = engine.dequantize(engine.e4m3_float(chunk_codes), chunk_scales)
+    down = engine.dequantize(engine.E2M1_FLOAT[codes], scales)
+    total = np.zeros(shape.O)
+    ambiguous = np.zeros(shape.O, dtype=bool)
+    came_back = np.zeros(shape.O, dtype=bool)
+    for j in range(shape.chunks):
+        columns = slice(32 * j, 32 * j + 32)
+        value = down[:, columns] @ h_quantized[columns]
+        ambiguous |= np.abs(np.abs(value) - OVERFLOW) < 2.0**-20 * OVERFLOW
+        value = np.where(np.abs(value) >= OVERFLOW, np.copysign(np.inf, value), value)
+        total = np.clip(value if j == 0 else total + value, -LARGEST, LARGEST)
+        came_back |= (np.abs(total) == LARGEST) & (j < shape.chunks - 1)
+    came_back &= np.abs(total) < LARGEST
+
+    out = engine.fp32_float([v for beat in result.psum_beats for v in mx.unpack_psum_beat(beat)])
+    bound = (shape.chunks + 2) * 2.0**-23 * (np.abs(down) @ np.abs(h_quantized)) + 1e-30
+    error = np.where(ambiguous, 0, np.abs(out - total) / bound)
+    saturated = int(np.sum(np.abs(out) == LARGEST))
+    infinite = int(np.sum(np.isinf(out)))
+    passed = infinite == 0 and saturated >= 4 and np.any(came_back) and np.max(error) <= 1
+    verdict = "ok" if passed else "FAIL"
+    print(f"{verdict} saturation seed {seed} D={shape.D} I={shape.I} O={shape.O}: {saturated} outputs saturated, "
+          f"{int(np.sum(came_back))} came back below the limit, {infinite} infinite, {int(np.sum(ambiguous))} "
+          f"left out at the overflow edge, error {np.max(error):.3f} of bound")
+    return 0 if passed else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bad-stream", choices=["swap-gate-up", "roll-down"],
                         help="stream gate and up swapped, or down rows shifted by one, which the test must catch")
+    parser.add_argument("--saturate", action="store_true",
+                        help="take the stores' rule of the saturation change and test sums beyond the FP32 range")
     args = parser.parse_args()
 
     failures = check_work_order()
     for index, dims in enumerate(SHAPES):
-        failures += check_token(args.seed + index, dims, args.bad_stream)
+        failures += check_token(args.seed + index, dims, args.bad_stream, args.saturate)
+    if args.saturate:
+        failures += check_saturation(args.seed + len(SHAPES), args.saturate)
     print(f"{failures} failures")
     sys.exit(1 if failures else 0)
 

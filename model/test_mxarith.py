@@ -111,10 +111,17 @@ def exact_row_result(products):
     return exact_add(exact_add(partial[0], partial[1]), exact_add(partial[2], partial[3]))
 
 
-def exact_down_sum(products):
-    total = products[0]
+def exact_store(bits, saturate):
+    value = float_value(bits, 23)
+    if saturate and isinstance(value, tuple):
+        return to_float(value[1] * (2 - Fraction(2) ** -23) * Fraction(2) ** 127, 23)
+    return bits
+
+
+def exact_down_sum(products, saturate=False):
+    total = exact_store(products[0], saturate)
     for value in products[1:]:
-        total = exact_add(total, value)
+        total = exact_store(exact_add(total, value), saturate)
     return total
 
 
@@ -240,11 +247,46 @@ def check_add(rng, check, count):
         check.expect("fp32_add known", hex(mxarith.fp32_add(a, b)), hex(want), (hex(a), hex(b)))
 
 
-def check_orders(rng, check, count):
+def check_orders(rng, check, count, saturate):
     for _ in range(count):
         products = [random_fp32(rng, 127, 12) for _ in range(rng.randint(1, 13))]
         check.expect("row_result", hex(mxarith.row_result(products)), hex(exact_row_result(products)), products)
-        check.expect("down_sum", hex(mxarith.down_sum(products)), hex(exact_down_sum(products)), products)
+        check.expect("down_sum", hex(mxarith.down_sum(products, saturate)), hex(exact_down_sum(products, saturate)),
+                     products)
+
+
+# Sums of a store under each rule: the frozen one, then the saturating one
+STORE_KNOWN = [
+    ([0x7F7FFFFF, 0x7F7FFFFF], 0x7F800000, 0x7F7FFFFF),
+    ([0x7F7FFFFF, 0x73000000], 0x7F800000, 0x7F7FFFFF),
+    ([0x7F7FFFFF, 0x72FFFFFF], 0x7F7FFFFF, 0x7F7FFFFF),
+    ([0xFF7FFFFF, 0xFF7FFFFF], 0xFF800000, 0xFF7FFFFF),
+    ([0x7F800000], 0x7F800000, 0x7F7FFFFF),
+    ([0x3F800000, 0xFF800000], 0xFF800000, 0xFF7FFFFF),
+    ([0x7F800000, 0xFF800000], 0x7FC00000, 0xFF7FFFFF),
+    ([0x7F7FFFFF, 0x7F7FFFFF, 0xFF7FFFFF], 0x7F800000, 0x00000000),
+    ([0x7F7FFFFF, 0x7F7FFFFF, 0xFE800000], 0x7F800000, 0x7F3FFFFF),
+    ([0x7F7FFFFF, 0x7F7FFFFF, 0xF3800000], 0x7F800000, 0x7F7FFFFE),
+    ([0x7F800000, 0xFE800000], 0x7F800000, 0x7F3FFFFF),
+    ([0x7F7FFFFF, 0x7F7FFFFF, 0xFF7FFFFF, 0xFF7FFFFF], 0x7F800000, 0xFF7FFFFF),
+    ([0x7FC00000, 0x7F7FFFFF], 0x7FC00000, 0x7FC00000),
+    ([0x7F7FFFFF, 0x7F7FFFFF, 0x7FC00000], 0x7FC00000, 0x7FC00000),
+    ([0x7FC00000, 0x7F800000, 0xFF800000], 0x7FC00000, 0x7FC00000),
+]
+
+
+def check_store(rng, check, count):
+    for products, frozen, saturated in STORE_KNOWN:
+        for saturate, want in ((False, frozen), (True, saturated)):
+            detail = ([hex(v) for v in products], "saturating" if saturate else "frozen")
+            check.expect("down_sum known", hex(mxarith.down_sum(products, saturate)), hex(want), detail)
+            check.expect("down_sum known", hex(exact_down_sum(products, saturate)), hex(want), detail)
+
+    # Sum values near the top of the range, which overflow and come back
+    for _ in range(count):
+        products = [random_fp32(rng, 252, 3) for _ in range(rng.randint(1, 8))]
+        check.expect("down_sum near overflow", hex(mxarith.down_sum(products, True)),
+                     hex(exact_down_sum(products, True)), [hex(v) for v in products])
 
 
 def check_silu(rng, check, count):
@@ -302,21 +344,27 @@ def main():
     parser.add_argument("--count", type=int, default=3000)
     parser.add_argument("--truncate", action="store_true",
                         help="round toward zero inside the model, which the test must catch")
+    parser.add_argument("--saturate", action="store_true",
+                        help="take the stores' rule of the saturation change, under which no partial sum is infinite")
     args = parser.parse_args()
     if args.truncate:
         mxarith.shift_round = truncating_shift
         print("rounding in the model replaced by truncation")
+    if args.saturate:
+        print("partial sums saturate at the largest finite value")
 
     rng = random.Random(args.seed)
     check = Checker()
     steps = [
         ("block products", lambda: check_block_product(rng, check, args.count)),
         ("FP32 additions", lambda: check_add(rng, check, args.count * 3)),
-        ("accumulation orders", lambda: check_orders(rng, check, args.count // 3)),
+        ("accumulation orders", lambda: check_orders(rng, check, args.count // 3, args.saturate)),
         ("SiLU products", lambda: check_silu(rng, check, args.count * 2)),
         ("requantized chunks", lambda: check_requantize(rng, check, args.count // 2)),
         ("beat packing", lambda: check_packing(rng, check)),
     ]
+    if args.saturate:
+        steps.append(("saturating store sums", lambda: check_store(random.Random(args.seed + 1), check, args.count)))
     for name, step in steps:
         before = check.failures
         step()
