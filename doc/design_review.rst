@@ -95,7 +95,8 @@ in the specification. Bench runs are named by their ``+test`` argument.
      - minor
      - The saturating change treats an infinite product as an overflow.
        Free area beside each store takes its cells.
-     - the ECO's bench case (not built yet)
+     - ``saturate`` at the engine's pins and at the slice's pins, on the
+       saturation change's sources (case ``infinite_product``)
    * - R2-1
      - ``D`` = 64, ``I`` = 64, ``O`` = 16 with the weight source pausing
        after the gate/up beats: ``DN(0)`` and ``DN(1)`` arrive back to back

@@ -80,6 +80,14 @@ A token's ``O/16`` beats leave in order, ``n`` ascending, and tokens leave
 in order. No beat is lost or sent twice whatever ``psum_ready`` does. The
 drain of one token overlaps the next token's gate/up beats.
 
+From the saturation change on, a partial sum is never infinite. A sum that
+leaves the FP32 range, or that takes an infinite block value, arrives as
+0x7F7FFFFF (+3.4028235e38) or 0xFF7FFFFF by its sign, and later chunks add
+to that value as to any other. A NaN arrives as 0x7FC00000. The
+specification gives the rule in section Saturating partial sums. Before the
+change such a sum arrives as an infinity, or as NaN where infinities of
+opposite signs met.
+
 Register port
 -------------
 

@@ -163,6 +163,55 @@ store holds ``P[16n+l]``: on chunk 0 the block value is written, on later
 chunks ``P = add(P, V)``. The drained value is therefore
 ``add(...add(add(V_0, V_1), V_2)..., V_{C-1})``.
 
+Saturating partial sums
+~~~~~~~~~~~~~~~~~~~~~~~
+
+This rule applies from the saturation change on, and replaces the overflow
+to infinity in the stores alone. A store writes ``sat(V)`` on chunk 0 and
+``sat(add(P, V))`` on later chunks, where ``sat`` turns an infinity into
+the largest finite FP32 value of its sign and leaves every other value as
+it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value from the store's adder
+     - written
+   * - +infinity, from a sum that rounds above 0x7F7FFFFF (+3.4028235e38)
+       or from an infinite block value
+     - 0x7F7FFFFF
+   * - -infinity, from a sum that rounds below 0xFF7FFFFF or from an
+       infinite block value
+     - 0xFF7FFFFF
+   * - NaN
+     - 0x7FC00000
+   * - a finite value
+     - the value
+
+Because ``add`` rounds before it checks the range, an exact sum between
+0x7F7FFFFF and the tie half a unit above it rounds to 0x7F7FFFFF without
+overflowing, and one at or above the tie overflows and saturates. Either
+way the store holds the exact sum clamped to the finite range and rounded.
+
+A saturated sum is an ordinary finite operand for the next add. A block
+value of the same sign leaves it at the limit, and one of the opposite sign
+lowers it (0x7F7FFFFF plus -2^126 is 0x7F3FFFFF, and plus 0xFF7FFFFF is
++0), so a drained value does not show that the sum once saturated.
+
+A block value is infinite when its rounding reaches 2^128, for example a
+down scale of 2^127 against a requantized block of large h (item DR-11 of
+the design review). It saturates like an overflowing sum. Since a store
+never holds an infinity, infinities of opposite signs no longer meet in
+its adder: a later infinite block value sets the sum to the largest finite
+value of its own sign, where the rule before the change gave NaN. NaN is
+kept as before and stays NaN on every later add.
+
+The gate and up rows in the lanes keep the FP32 addition above, with
+overflow to infinity, and so does the block value itself. The saturation
+sits between the store's adder and the write data, with no register stage,
+so the write still follows the read by 6 cycles and the spacing of 9
+cycles between two accesses to one output holds.
+
 Error of the arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~
 
