@@ -62,7 +62,7 @@ Changed logic
 -------------
 
 Because the draws hold few mutants of the two changed lines, five faults
-were planted in a copy of the patched store by hand, and the engine's
+were planted in a copy of the patched store, and the engine's
 ``saturate`` run (Verilator) was run on each.
 
 .. list-table::
