@@ -62,3 +62,6 @@ mlp_engine.45,mlp_engine,final,-7.1,-23.9,-1.2,3683,0,12304.7,85707,0.847,6.6,bb
 mlp_engine.46,mlp_engine,route,-10.8,-10.8,-3.7,1,0,11998.0,81611,0.846,6.7,0be7792-dirty
 mlp_engine.47,mlp_engine,eco,0.0,0.0,10.6,-,0,12331.5,86346,0.849,6.5,0be7792-dirty
 mlp_engine.48,mlp_engine,final,0.0,0.0,10.6,1,0,12331.5,86346,0.849,6.5,0be7792-dirty
+mlp_engine.49,mlp_engine,route,-5.8,-8.9,-0.3,3,0,11918.8,80445,0.845,5.9,541a43a
+mlp_engine.50,mlp_engine,eco,0.0,0.0,3.6,-,0,12268.3,85168,0.849,5.6,541a43a
+mlp_engine.51,mlp_engine,final,0.0,0.0,3.6,3,0,12268.3,85168,0.849,5.6,541a43a
