@@ -236,6 +236,12 @@ record-slice:
 record-engine:
 	tclsh flow/lib/record.tcl runs/runs.csv mlp_engine $(ENGINE_DIR)/$(STAGE).metrics
 
+# Sign-off figures
+# The figures of the named design's whole run replace its rows of
+# runs/signoff.csv, which the sign-off's record check holds later runs to.
+record-signoff-%:
+	python3 flow/lib/record_signoff.py $(SIGNOFF_REPORT) $* runs/signoff.csv
+
 clean-slice:
 	rm -rf $(SLICE_DIR)/*.odb $(SLICE_DIR)/*.def $(SLICE_DIR)/*.v $(SLICE_DIR)/*.inputs $(SLICE_DIR)/*.metrics \
 	  $(SLICE_DIR)/*.spef $(SLICE_DIR)/*.gds $(SLICE_DIR)/views

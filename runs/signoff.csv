@@ -1,18 +1,18 @@
 name,figure,value
 mlp_engine,bench_shard_cycles,21504
-mlp_engine,cell_area_um2,12304.7
-mlp_engine,core_area_um2,100441
+mlp_engine,cell_area_um2,12268.3
+mlp_engine,core_area_um2,100270
 mlp_engine,die_area_um2,100441
 mlp_engine,excepted_endpoints,62
 mlp_engine,exceptions,8
-mlp_engine,hold_slack_ns,0.003549
+mlp_engine,hold_slack_ns,0.005163
 mlp_engine,max_delays_ns,10.68
 mlp_engine,period_ns,0.68
-mlp_engine,power_mw,568.464
-mlp_engine,setup_slack_ns,-0.013828
-mlp_engine,synth_cells,46794
+mlp_engine,power_mw,567.162
+mlp_engine,setup_slack_ns,0.008606
+mlp_engine,synth_cells,46645
 mlp_engine,timed_endpoints,71073
-mlp_engine,wire_length_um,1.35736e+06
+mlp_engine,wire_length_um,1.28745e+06
 mlp_slice,bench_shard_cycles,21504
 mlp_slice,cell_area_um2,10021.2
 mlp_slice,core_area_um2,15814.3
