@@ -63,22 +63,34 @@ endef
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ALL)/$(1)
 
+# The frozen design's sign-off and the saturation change's run side by
+# side once both levels are laid out, since each top run waits only for
+# its own slice's run. One after the other they took about two hours.
+.PHONY: signoff-frozen signoff-eco signoff-lanes
+
+signoff-frozen:
+	$(call signoff_step,slice-signoff,$(call signoff_run,mlp_slice))
+	$(call signoff_step,engine-signoff,$(call signoff_run,mlp_engine) -D slice_report=$(SIGNOFF_ALL)/mlp_slice/report.json)
+
+signoff-eco:
+	$(call signoff_step,eco-slice,$(MAKE) eco-slice)
+	$(call signoff_step,eco-slice-signoff,$(call signoff_run,mlp_slice_eco))
+	$(call signoff_step,eco-engine,$(MAKE) eco-engine)
+	$(call signoff_step,eco-engine-signoff,$(call signoff_run,mlp_engine_eco))
+
+signoff-lanes: signoff-frozen signoff-eco
+
 signoff:
 	@rm -rf $(SIGNOFF_ALL)/logs $(SIGNOFF_ALL)/summary.txt
 	$(call signoff_step,slice-layout,$(MAKE) slice-final)
 	$(call signoff_step,engine-layout,$(MAKE) engine-final)
-	$(call signoff_step,slice-signoff,$(call signoff_run,mlp_slice))
-	$(call signoff_step,engine-signoff,$(call signoff_run,mlp_engine) -D slice_report=$(SIGNOFF_ALL)/mlp_slice/report.json)
+	@$(MAKE) -j 2 signoff-lanes
 	$(call signoff_step,equivalence,$(MAKE) equivalence)
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift)
 	$(call signoff_step,reset-xcheck,$(MAKE) reset-xcheck)
 	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
 	$(call signoff_step,flow-checks,$(MAKE) flow-checks)
 	$(call signoff_step,views,$(MAKE) views)
-	$(call signoff_step,eco-slice,$(MAKE) eco-slice)
-	$(call signoff_step,eco-slice-signoff,$(call signoff_run,mlp_slice_eco))
-	$(call signoff_step,eco-engine,$(MAKE) eco-engine)
-	$(call signoff_step,eco-engine-signoff,$(call signoff_run,mlp_engine_eco))
 	$(call signoff_step,eco-views,$(MAKE) views-eco)
 	@echo "signoff: summary in $(SIGNOFF_ALL)/summary.txt"
 	@cat $(SIGNOFF_ALL)/summary.txt
