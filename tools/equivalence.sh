@@ -6,11 +6,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tools/equivalence.sh mlp_slice|mlp_engine [NETLIST [STAGES]]" >&2
+  echo "usage: tools/equivalence.sh mlp_slice|mlp_engine [NETLIST [STAGES [RTL]]]" >&2
   exit 2
 }
 
-[ $# -ge 1 ] && [ $# -le 3 ] || usage
+[ $# -ge 1 ] && [ $# -le 4 ] || usage
 level=$1
 case $level in
   mlp_slice|mlp_engine) ;;
@@ -86,6 +86,24 @@ done
 # List the sources
 sources=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "designs/$level.json") \
   || fail "cannot read designs/$level.json"
+
+# Take the sources from another copy of the RTL folder
+# A changed copy, such as the patched sources of a layout change, keeps
+# the design file's list with its own folder in place of rtl.
+if [ $# -ge 4 ]; then
+  rtl=${4%/}
+  [ -d "$rtl" ] || fail "no RTL folder $rtl"
+  copied=
+  for source in $sources; do
+    case $source in
+      rtl/*) source=$rtl/${source#rtl/} ;;
+    esac
+    [ -f "$source" ] || fail "no source $source"
+    copied+="$source "
+  done
+  sources=$copied
+  echo "equivalence $level: sources from $rtl"
+fi
 box_args=()
 [ "$level" = mlp_engine ] && box_args=(--blackbox mlp_slice)
 
