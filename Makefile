@@ -249,4 +249,5 @@ include tests/checks.mk
 include flow/flat/flat.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/eco.mk
 include ci/test.mk
