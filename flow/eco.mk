@@ -3,7 +3,7 @@
 ECO_SLICE_DIR ?= $(BUILD)/mlp_slice_eco
 ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
 
-.PHONY: eco-slice-synth
+.PHONY: eco-slice eco-slice-synth eco-slice-layout eco-slice-views
 
 $(ECO_SLICE_RTL): $(ECO_SRC)/patched ;
 
@@ -37,3 +37,48 @@ $(ECO_SLICE_DIR)/cones.inputs: $(ECO_SLICE_DIR)/synth.v flow/mlp_slice/saturate_
 $(ECO_SLICE_DIR)/cones.tsv: $(ECO_SLICE_DIR)/cones.inputs
 	@echo "listing the write cones of the patched mlp_slice"
 	$(ECO_SLICE_RUN) CONES_FILE=$@ $(call place_and_route,flow/mlp_slice/saturate_cones.tcl,$(ECO_SLICE_DIR)/logs/cones.log)
+
+# Change of the signed-off layout
+# The cones go into the signed-off database, which is routed again where
+# the change reached.
+$(ECO_SLICE_DIR)/saturate.inputs: $(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/cones.tsv flow/mlp_slice/saturate_eco.tcl $(ECO_SLICE_FLOW) FORCE
+	$(stamp)
+
+$(ECO_SLICE_DIR)/saturate.odb: $(ECO_SLICE_DIR)/saturate.inputs
+	@echo "changing the signed-off mlp_slice"
+	$(ECO_SLICE_RUN) ECO_START=$(SLICE_DIR)/final CONES_FILE=$(ECO_SLICE_DIR)/cones.tsv \
+	  $(call place_and_route,flow/mlp_slice/saturate_eco.tcl,$(ECO_SLICE_DIR)/logs/saturate.log)
+
+# Repair and final checks of the changed layout
+$(ECO_SLICE_DIR)/final.inputs: $(ECO_SLICE_DIR)/saturate.odb flow/mlp_slice/saturate_final.tcl $(ECO_SLICE_FLOW) FORCE
+	$(stamp)
+
+$(ECO_SLICE_DIR)/final.odb: $(ECO_SLICE_DIR)/final.inputs
+	@echo "repairing the changed mlp_slice"
+	$(ECO_SLICE_RUN) $(call place_and_route,flow/mlp_slice/saturate_final.tcl,$(ECO_SLICE_DIR)/logs/final.log)
+
+$(ECO_SLICE_DIR)/final.gds: $(ECO_SLICE_DIR)/final.odb flow/lib/gds.py
+	@echo "streaming the changed mlp_slice"
+	$(call stream,mlp_slice,$(ECO_SLICE_DIR)/final.def,$@,,,$(ECO_SLICE_DIR)/logs/stream.log)
+
+eco-slice-layout: $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.gds
+
+# Views of the changed slice for the top
+# As for the signed-off slice, each corner is written in a session of its own.
+ECO_SLICE_VIEWS = $(patsubst $(SLICE_DIR)/%,$(ECO_SLICE_DIR)/%,$(SLICE_VIEWS))
+
+$(ECO_SLICE_DIR)/views.inputs: $(ECO_SLICE_DIR)/final.odb flow/mlp_slice/abstract.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(ECO_SLICE_DIR)/views/mlp_slice.lef: $(ECO_SLICE_DIR)/views.inputs
+	@echo "writing the changed mlp_slice views"
+	@mkdir -p $(ECO_SLICE_DIR)/views
+	$(ECO_SLICE_RUN) VIEW_STAGE=final VIEW=abstract $(call place_and_route,flow/mlp_slice/abstract.tcl,$(ECO_SLICE_DIR)/logs/abstract.log)
+	$(ECO_SLICE_RUN) VIEW_STAGE=final VIEW=slow $(call place_and_route,flow/mlp_slice/abstract.tcl,$(ECO_SLICE_DIR)/logs/view_slow.log)
+	$(ECO_SLICE_RUN) VIEW_STAGE=final VIEW=typical $(call place_and_route,flow/mlp_slice/abstract.tcl,$(ECO_SLICE_DIR)/logs/view_typical.log)
+	$(ECO_SLICE_RUN) VIEW_STAGE=final VIEW=fast $(call place_and_route,flow/mlp_slice/abstract.tcl,$(ECO_SLICE_DIR)/logs/view_fast.log)
+
+$(filter %.lib,$(ECO_SLICE_VIEWS)): $(ECO_SLICE_DIR)/views/mlp_slice.lef
+
+eco-slice-views: $(ECO_SLICE_VIEWS)
+eco-slice: eco-slice-layout eco-slice-views
