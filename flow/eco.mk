@@ -3,7 +3,7 @@
 ECO_SLICE_DIR ?= $(BUILD)/mlp_slice_eco
 ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL))
 
-.PHONY: eco-slice eco-slice-synth eco-slice-layout eco-slice-views
+.PHONY: eco-slice eco-slice-synth eco-slice-layout eco-slice-views eco-engine
 
 $(ECO_SLICE_RTL): $(ECO_SRC)/patched ;
 
@@ -82,3 +82,30 @@ $(filter %.lib,$(ECO_SLICE_VIEWS)): $(ECO_SLICE_DIR)/views/mlp_slice.lef
 
 eco-slice-views: $(ECO_SLICE_VIEWS)
 eco-slice: eco-slice-layout eco-slice-views
+
+# Top with the changed slices
+# The top keeps its final layout as long as the changed slice's abstract
+# equals the one that the top was laid out with, since its pins, outline
+# and obstructions are then the same. Its timing reads the changed
+# slice's Liberty views. The top's final files are copied beside the
+# merged GDS by their DEF alone, which no rule makes, so that nothing
+# here lays the top out again.
+ECO_ENGINE_DIR ?= $(BUILD)/mlp_engine_eco
+
+$(ECO_ENGINE_DIR)/abstract.same: $(ECO_SLICE_DIR)/views/mlp_slice.lef $(SLICE_DIR)/views/mlp_slice.lef
+	@mkdir -p $(ECO_ENGINE_DIR)
+	@cmp -s $^ || { echo "the changed slice's abstract differs from $(SLICE_DIR)/views/mlp_slice.lef, so the top must be laid out again"; exit 1; }
+	@echo "the changed slice keeps the abstract that the top was laid out with"
+	@touch $@
+
+$(ECO_ENGINE_DIR)/final.def: $(ENGINE_DIR)/final.def $(ECO_ENGINE_DIR)/abstract.same
+	@echo "taking the top's final layout from $(ENGINE_DIR)"
+	cp $(ENGINE_DIR)/synth.v $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ECO_ENGINE_DIR)/
+	cp $< $@
+
+$(ECO_ENGINE_DIR)/final.gds: $(ECO_ENGINE_DIR)/final.def $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/views/mlp_slice.lef flow/lib/gds.py
+	@echo "streaming mlp_engine with the changed slices"
+	@mkdir -p $(ECO_ENGINE_DIR)/logs
+	$(call stream,mlp_engine,$(ECO_ENGINE_DIR)/final.def,$@,$(ECO_SLICE_DIR)/views/mlp_slice.lef,$(ECO_SLICE_DIR)/final.gds,$(ECO_ENGINE_DIR)/logs/stream.log)
+
+eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_SLICE_VIEWS)
