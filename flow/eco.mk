@@ -109,3 +109,31 @@ $(ECO_ENGINE_DIR)/final.gds: $(ECO_ENGINE_DIR)/final.def $(ECO_SLICE_DIR)/final.
 	$(call stream,mlp_engine,$(ECO_ENGINE_DIR)/final.def,$@,$(ECO_SLICE_DIR)/views/mlp_slice.lef,$(ECO_SLICE_DIR)/final.gds,$(ECO_ENGINE_DIR)/logs/stream.log)
 
 eco-engine: $(ECO_ENGINE_DIR)/final.gds $(ECO_SLICE_VIEWS)
+
+# Checks of the change
+# The changed netlist is proved against the patched sources, and the
+# untouched cells must keep their places. The share check must also fail
+# on a copy of the layout with one cell in sixteen moved or turned over,
+# which shows that it can.
+ECO_CHECKS_DIR = $(ECO_SLICE_DIR)/checks
+ECO_CHANGES = $(ECO_SLICE_DIR)/reports/saturate_cells.tsv $(ECO_SLICE_DIR)/reports/final_cells.tsv
+PLACEMENT_SHARE = python3 flow/checks/placement_share.py --before $(SLICE_DIR)/final.def $(addprefix --changes ,$(ECO_CHANGES))
+
+.PHONY: eco-checks eco-equivalence eco-placement-share
+
+eco-equivalence: $(ECO_SLICE_DIR)/final.odb
+	CHECKS_DIR=$(ECO_CHECKS_DIR) tools/equivalence.sh mlp_slice $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/synth/stages $(ECO_SRC)/rtl
+
+eco-placement-share: $(ECO_SLICE_DIR)/final.odb
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PLACEMENT_SHARE) --after $(ECO_SLICE_DIR)/final.def
+	python3 tests/cases/move_cells.py $(ECO_SLICE_DIR)/final.def $(ECO_CHECKS_DIR)/moved.def
+	@$(PLACEMENT_SHARE) --after $(ECO_CHECKS_DIR)/moved.def | tee $(ECO_CHECKS_DIR)/moved.log; \
+	grep -q 'placement share: FAIL' $(ECO_CHECKS_DIR)/moved.log || { echo "eco-checks: the share check passed the moved cells"; exit 1; }; \
+	echo "eco-checks: the share check failed on the moved cells"
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-placement-share || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	exit $$status
