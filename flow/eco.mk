@@ -137,3 +137,21 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-placement-share || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
+
+# Print the cells that the change removed, for the [frozen] table's except list
+# The sign-off names cells without the database's escapes.
+.PHONY: eco-frozen-except
+eco-frozen-except:
+	@awk -F'\t' '$$1 == "removed" { gsub(/\\/, "", $$2); names[count++] = "\"" $$2 "\"" } \
+	  END { for (i = 0; i < count; i += 5) { line = "  "; \
+	    for (j = i; j < i + 5 && j < count; j++) line = line names[j] ", "; sub(/ $$/, "", line); print line } }' $(ECO_CHANGES)
+
+# Run table rows of the change, one for each stage
+# The rows go into a copy of the table first, so that the second row is
+# not marked dirty by the first.
+.PHONY: record-eco
+record-eco:
+	@cp runs/runs.csv $(ECO_SLICE_DIR)/runs.csv
+	tclsh flow/lib/record.tcl $(ECO_SLICE_DIR)/runs.csv mlp_slice_eco $(ECO_SLICE_DIR)/saturate.metrics
+	tclsh flow/lib/record.tcl $(ECO_SLICE_DIR)/runs.csv mlp_slice_eco $(ECO_SLICE_DIR)/final.metrics
+	cp $(ECO_SLICE_DIR)/runs.csv runs/runs.csv
