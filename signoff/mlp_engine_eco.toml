@@ -4,10 +4,16 @@ include = "signoff/mlp_engine.limits.toml"
 design = "designs/mlp_engine_eco.json"
 patience = 4
 
+# The changed slice's whole sign-off run, which the levels check reads, as
+# make signoff leaves it, and the folder of the top with the changed slices
+[vars]
+slice_report = "build/signoff-all/mlp_slice_eco/report.json"
+engine_dir = "build/mlp_engine_eco"
+
 [files]
-synth = "build/mlp_engine/synth.v"
-def = "build/mlp_engine/final.def"
-gds = "build/mlp_engine/final.gds"
+synth = "$engine_dir/synth.v"
+def = "$engine_dir/final.def"
+gds = "$engine_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,9 +43,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[macro]]
 name = "mlp_slice"
-lef = "build/mlp_slice/views/mlp_slice.lef"
-gds = "build/mlp_slice/final.gds"
-lib = { slow = "build/mlp_slice/views/mlp_slice_slow.lib", typical = "build/mlp_slice/views/mlp_slice_typical.lib", fast = "build/mlp_slice/views/mlp_slice_fast.lib" }
+report = "$slice_report"
+lef = "build/mlp_slice_eco/views/mlp_slice.lef"
+gds = "build/mlp_slice_eco/final.gds"
+lib = { slow = "build/mlp_slice_eco/views/mlp_slice_slow.lib", typical = "build/mlp_slice_eco/views/mlp_slice_typical.lib", fast = "build/mlp_slice_eco/views/mlp_slice_fast.lib" }
 
 # Ports without a budget of the specification: the clock, the reset and scan
 [[timing.port]]
