@@ -26,3 +26,16 @@ mlp_slice,setup_slack_ns,0.019068
 mlp_slice,synth_cells,59880
 mlp_slice,timed_endpoints,46978
 mlp_slice,wire_length_um,285935
+mlp_slice_eco,bench_shard_cycles,21504
+mlp_slice_eco,cell_area_um2,10027.6
+mlp_slice_eco,core_area_um2,15814.3
+mlp_slice_eco,die_area_um2,15855.6
+mlp_slice_eco,excepted_endpoints,0
+mlp_slice_eco,exceptions,4
+mlp_slice_eco,hold_slack_ns,0.008955
+mlp_slice_eco,period_ns,0.68
+mlp_slice_eco,power_mw,101.484
+mlp_slice_eco,setup_slack_ns,0.019068
+mlp_slice_eco,synth_cells,59847
+mlp_slice_eco,timed_endpoints,46978
+mlp_slice_eco,wire_length_um,286448
