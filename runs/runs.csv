@@ -65,3 +65,5 @@ mlp_engine.48,mlp_engine,final,0.0,0.0,10.6,1,0,12331.5,86346,0.849,6.5,0be7792-
 mlp_engine.49,mlp_engine,route,-5.8,-8.9,-0.3,3,0,11918.8,80445,0.845,5.9,541a43a
 mlp_engine.50,mlp_engine,eco,0.0,0.0,3.6,-,0,12268.3,85168,0.849,5.6,541a43a
 mlp_engine.51,mlp_engine,final,0.0,0.0,3.6,3,0,12268.3,85168,0.849,5.6,541a43a
+mlp_slice_eco.1,mlp_slice_eco,saturate,0.0,0.0,-10.8,-,0,10003.6,67333,0.704,9.1,283e045
+mlp_slice_eco.2,mlp_slice_eco,final,0.0,0.0,9.0,0,0,10027.6,67661,0.705,9.1,283e045
