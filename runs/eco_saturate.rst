@@ -144,17 +144,19 @@ The changed slice's abstract equals the signed-off one byte for byte.
 Its Liberty models differ in area (11,128.3 against 11,121.9 um2) and in
 table values by at most 0.04 ps, so the top is not laid out again. ``make
 eco-engine`` copies the top's final layout into ``build/mlp_engine_eco``
-and merges it with the changed slices' GDS. It was made first from
-``mlp_engine.45`` and again from the top's closure layout
-``mlp_engine.48``, once that was recorded.
+and merges it with the changed slices' GDS. It was made from
+``mlp_engine.45``, ``mlp_engine.48`` and ``mlp_engine.51`` in turn, as
+the top's final layout moved on.
 
 Sign-off
 --------
 
 Every run below had four jobs and its own folder under ``build/so_eco``.
-The sign-off configurations of the changed slice and top are minimal ones
-(``signoff/mlp_slice_eco.toml``, ``signoff/mlp_engine_eco.toml``), with
-design files that list the patched copy of the sources.
+The first two ran on a minimal configuration of the changed slice, with a
+design file that listed the patched copy of the sources and the frozen
+testbench. The third ran on the configuration that
+``signoff/mlp_slice_eco.toml`` now holds: the change's own function
+parts, with the changed layout's files and the frozen table added.
 
 ``slice_1``, the layout, timing and frozen groups, 18 minutes::
 
@@ -194,9 +196,8 @@ proofs among them. The record check failed because the run table of the
 sign-off had no row for the changed slice yet.
 
 ``slice_3``, the whole run with the saturation change's test patch, its
-reference rule and the ``saturate`` runs of both benches, taken from the
-function work of the change before it was merged, 26 minutes, with
-``--record``::
+reference rule and the ``saturate`` runs of both benches, 26 minutes,
+with ``--record``::
 
     PASS  frozen       8 of 8 items passed, 125 s
     PASS  lvs          7 of 7 items passed, 179 s
@@ -246,21 +247,19 @@ The sign-off reads the write data hold 1.2 ps below the flow's +10.2 ps.
 Top
 ~~~
 
-The top with the changed slices was judged in parts. ``engine_1`` timed
-``mlp_engine.45`` with the changed slices' views and found its known
-setup miss unchanged (-13.8 ps on ``act_data[214]``, ten endpoints); it
-was stopped in its constraint checks once ``mlp_engine.48`` was recorded.
-On ``mlp_engine.48``::
+The top with the changed slices was judged in parts, with the changed
+slice's views and ``slice_3`` as its slice run. ``engine_1`` timed
+``mlp_engine.45`` and found its known setup miss unchanged (-13.8 ps on
+``act_data[214]``, ten endpoints), and ``engine_2`` and ``engine_3``
+passed slack, lvs and levels on ``mlp_engine.48``. On the closure layout
+``mlp_engine.51``, with the configuration as committed::
 
-    engine_2  PASS  macros, parasitics, electrical, corners
-              PASS  slack        42 of 42 items passed, 297 s
-              figures: period_ns=0.68 setup_slack_ns=0.015051 hold_slack_ns=0.01016
-    engine_3  PASS  placement, grid, macros
-              PASS  lvs          7 of 7 items passed, 323 s
-              PASS  levels       1 of 1 items passed, 0 s  (against slice_3)
-
-These two ran before the top's configuration named the patched sources,
-which none of their checks reads.
+    engine_4  PASS  placement, grid, macros, parasitics, electrical, corners
+              PASS  lvs          7 of 7 items passed, 313 s
+              PASS  slack        42 of 42 items passed, 365 s
+              PASS  levels       1 of 1 items passed, 0 s
+              figures: cell_area_um2=12268 period_ns=0.68 setup_slack_ns=0.008606 hold_slack_ns=0.005163
+              SIGNOFF PARTIAL mlp_engine_eco (not signed off): 9 passed
 
 Not checked
 -----------
@@ -268,7 +267,6 @@ Not checked
 The top's function, logic, routing, power, drop, deck rule and
 constraint checks were not run on the changed slices, since a whole run
 of the top needs about 36 GB and another top run had the memory. The
-top's layout is the one it was signed off with, and only its GDS was
-streamed again. The slice's pass rests on the test patch of the change
-as it stood before it was merged. No flat timing of the top with the
-changed slice netlists was run.
+top's layout is its final one as it stood in its build folder
+(``mlp_engine.51``), and only its GDS was streamed again. No flat timing
+of the top with the changed slice netlists was run.
