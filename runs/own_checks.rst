@@ -2,9 +2,10 @@ Own checks on the final netlists
 ================================
 
 The project's own checks ran on the final layouts of mlp_slice.15 and
-mlp_engine.45 (RTL at 680ac0e with the assertion change of 6078282, flow
-at 480d085). The earlier results, on mlp_engine.32 and mlp_engine.42, are
-in the history of this file.
+mlp_engine.51 (RTL at 680ac0e with the changes of 6078282 and b0575e6,
+flow at 541a43a), and on the changed slice mlp_slice_eco.2. The earlier
+results, on mlp_engine.32, mlp_engine.42 and mlp_engine.45, are in the
+history of this file.
 
 .. list-table::
    :header-rows: 1
@@ -12,12 +13,15 @@ in the history of this file.
    * - check
      - result
    * - equivalence, slice
-     - pass in 11 s, registers free, scan held off
+     - pass in 12 s, registers free, scan held off
    * - equivalence, top
-     - pass in 8 s, slices compared at their pins; the reference holds one
-       unknown constant, the default arm of a priority mux that synthesis
-       of the reference drew for the scoreboard's ``loading`` register
-       under its own load enable, so any netlist value passes there
+     - pass in 8 s, slices compared at their pins, with the reference's
+       unknowns free; the reference holds no unknown constant since the
+       scoreboard's ``loading`` register takes a value in every cycle
+       (b0575e6), where the default arm of a priority mux had left one
+   * - equivalence, changed slice
+     - pass in 14 s against the patched RTL; fails against the frozen RTL
+       at a write data bit of lane 0
    * - scan shift, slice
      - pass, 4 chains
    * - scan shift, top with the slice's netlist inside
@@ -25,10 +29,8 @@ in the history of this file.
    * - four-state reset
      - pass, 1,408 cycles, no unknown control output
    * - flat timing, both levels
-     - setup -14.6 ps (-86.0 ps in all) on the register port's outputs,
-       hold -0.9 ps on one weight input, and the boundary and hand-off
-       paths up to 1.4 ps short; signoff/pending and flow/checks/pending
-       list the misses
+     - pass in every mode and corner: setup +4.4 ps, hold +6.9 ps, every
+       boundary and hand-off path met (see runs/engine_closure.rst)
 
 Each of the first three was seen to fail on its planted fault (``make
 fault-checks``, at 750fce0): a changed gate, a flop left out of chain 0,

@@ -492,3 +492,59 @@ still held those of the sixth run.
      - runs/signoff.csv held the sixth run's figures
      - the figures of the run that is kept
 
+Top, eighth run
+---------------
+
+``mlp_engine.51`` (541a43a) was judged whole in 32 minutes at eight jobs
+(build/so_full/engine6). Setup (+8.6 ps), hold (+5.2 ps), static drop
+(1.77% on VDD, 1.65% on VSS) and the deck passed::
+
+    FAIL  ir           2 of 4 items passed, 771 s
+            fail pending/drop/VDD: nothing fails under the pending row mlp_engine:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row mlp_engine:ir:drop/VSS: remove the row
+    PASS  drc          3 of 3 items passed, 1787 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail setup_slack_ns: 0.008606, recorded as -0.013828 (within 0.0136)
+    SIGNOFF FAIL mlp_engine (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+The two pending rows of the drop were taken out, and runs/signoff.csv
+took this run's figures (``make record-signoff-mlp_engine``).
+
+Top, ninth run
+--------------
+
+The same layout with the pending list empty and the figures recorded
+(039a152, build/so_full/engine7), 32 minutes at eight jobs::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed, 710 s
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 22 (all): rtl/sram_64x256_1rw.sv:12: u_h_buffer.g_bank[1].u_bank.address[3] stuck at 1 at pin addr_in of u_h_buffer.g_bank[1].u_bank.u_macro
+            note: survivor 24 (all): rtl/clock_gate.sv:10: u_requantizer.g_slot[0].u_slot_gate.test_enable stuck at 1 at pin SE of u_slice1.u_epilogue.u_datapath_gate.u_icg
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The worst setup path runs from ``scan_in[0]`` to slice 0's scan input in
+functional mode (+8.6 ps). The mutants were 28 of 30 and 20 of 20, with
+the two survivors of the earlier runs, an h-bank address bit and a clock
+gate's test enable, neither of which the testbench can tell apart.
+
+Changed slice
+-------------
+
+The saturation change on ``mlp_slice.15``, rebuilt by ``make eco-slice``
+in the main build to the same bytes as the run record's
+(``mlp_slice_eco.2``), was judged whole with its [frozen] table in 30
+minutes at six jobs (563cf3d, build/so_full/slice_eco1)::
+
+    PASS  frozen       8 of 8 items passed, 158 s
+            note: placement: frozen.except allows 418 changes
+            note: logic: frozen.except allows 4 changes
+    PASS  mutants      2 of 2 items passed
+            note: survivor 109 (control): ... dot_lane.sv:115: reset_n stuck at 1 as the condition of 'adder_valid <= '0;', in the logic of g_lane[2].u_lane.adder_valid
+    SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +19.1 ps, hold +9.0 ps (8.955 ps), static drop 0.64%, 101.5 mW, as
+the signed-off slice.
+
