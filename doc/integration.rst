@@ -9,11 +9,15 @@ registers are described in the Grimstad-MLP interface, and the floorplan
 and clocking in the Grimstad-MLP engine specification.
 
 Every figure below comes from the final layouts ``mlp_slice.15`` and
-``mlp_engine.45`` and names the run that measured it. The slice is signed
-off. The top is not, because its sixth whole sign-off run ended SIGNOFF
-OPEN with setup and static drop open (Whole sign-off runs, Top, sixth
-run). Figures marked open in the tables below can still change when the
-top is closed.
+``mlp_engine.51`` and names the run that measured it. The slice is signed
+off by its fifth whole run, which ended SIGNOFF PASS (Whole sign-off runs,
+Slice, fifth whole run). The top is signed off too. Its first whole
+sign-off on ``mlp_engine.51`` met setup (+8.6 ps), hold (+5.2 ps),
+static drop, the deck and the connectivity check, and failed only on two
+stale pending rows of static drop and on the recorded figures, which were
+then updated (Top closure). The next whole run on the same layout ended
+SIGNOFF PASS, with 30 checks passed and the same figures. The guide calls
+these runs the sign-off of ``mlp_engine.51``.
 
 Outline and pins
 ----------------
@@ -34,42 +38,87 @@ no chip wire may cross the block, and its supply is joined from above M9.
    * - north
      - ``wt_data``, ``wt_valid``, ``wt_ready``
      - 2,178
-     - 1.056 to 313.632
+     - 1.824 to 314.784
    * - north
      - ``act_data``, ``act_valid``, ``act_ready``
      - 266
-     - 69.216 to 246.944
+     - 67.200 to 250.080
    * - south
      - ``psum_data``, ``psum_valid``, ``psum_ready``
      - 514
-     - 1.296 to 313.416
+     - 1.968 to 313.368
    * - south
      - ``clk``, ``rst_n``, ``reg_*``, ``scan_*``
      - 127
      - 153.792 to 162.024
 
-The counts are those of the abstract that ``make views`` wrote from
-``mlp_engine.45``, 3,085 signal pins in all. The weight pins share out the
-stretches between the supply stacks over the slices, so a weight bit's pin
-stands at most 18 um from the slice pin that it feeds (see the
-specification, Floorplan). The weights and activations come from the
-router beyond the north edge, and the partial sums and the register port
-leave across the south edge.
+The counts and ranges are those of the abstract that ``make views`` wrote
+from ``mlp_engine.51``, 3,085 signal pins in all, and the ranges run from
+the west side of the first pin to the east side of the last. The weight
+pins share out the stretches between the supply stacks over the slices,
+so a weight bit's pin stands at most 18 um from the slice pin that it
+feeds (see the specification, Floorplan). The weights and activations
+come from the router beyond the north edge, and the partial sums and the
+register port leave across the south edge.
 
 Supply
 ------
 
-The block's supply pins are its M9 straps. They run north to south over
-the whole outline, 1.6 um wide at a pitch of 21.6 um, with VDD and VSS
-alternating (15 VDD straps and 17 VSS shapes in the abstract). Below M9
-the block carries its own M8 straps, M5 and M6 straps and rails, and it
-reaches each slice's M6 supply pins from M9 by via stacks.
+The block's supply pins are its 53 M9 straps, 27 of VDD and 26 of VSS,
+each 1.6 um wide. They run north to south from 0.261 um above the south
+edge to 0.261 um below the north edge. The straps stand where the blocks
+beneath them take their current (see the specification, Power):
 
-Your grid must land on every M9 strap of both nets, since a strap that is
+* a VSS strap over the middle of each slice, with VDD 4.2 um to either
+  side
+* a VDD strap over the middle of each activation code macro, with VSS
+  4.2 um to either side
+* VDD at the west and east edges, with VSS 4.2 um inside
+* over the channel between slices 0 and 1, VDD at its middle, VSS 0.8 um
+  inside each slice and VDD 4.2 um beyond.
+
+Between these the supplies alternate, so that neighbouring straps are of
+opposite nets, 4.2 to 11.8 um apart, and 26 straps stand over each
+column of slices. The centres in the abstract of ``mlp_engine.51`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - x of the centres (um)
+   * - VDD
+     - 27
+     - 1.2, 12.829, 27.688, 42.547, 57.405, 72.264, 80.664, 91.905,
+       101.726, 111.373, 122.266, 131.912, 147.928, 157.896, 167.864,
+       183.86, 193.507, 204.4, 214.046, 223.873, 235.128, 243.528,
+       258.253, 272.979, 287.704, 302.429, 313.992
+   * - VSS
+     - 26
+     - 5.4, 20.259, 35.117, 49.976, 64.835, 76.464, 86.285, 97.526,
+       105.926, 116.819, 127.712, 136.112, 152.128, 163.664, 179.66,
+       188.06, 198.953, 209.846, 218.246, 229.501, 239.328, 250.891,
+       265.616, 280.341, 295.067, 309.792
+
+The VSS pin also has two shorter M9 shapes, 0.8 um wide at x = 154.916
+um, which the grid generator adds over the channels: one from y = 201.77
+um to the north end of the straps, over the channel between slices 0 and
+1, and one from the south end to y = 116.97 um, over the channel between
+slices 2 and 3. The abstract further lists the ends of the top's M1 and
+M2 rails and of its M6 and M8 straps on the west and east edges as shapes
+of the supply pins. These are slivers 18 to 40 nm wide where the wires meet the
+edge, so join the supply on M9 alone.
+
+Below M9 the block carries its own M8 straps, M5 and M6 straps and rails.
+Each M9 strap reaches the top's M6 straps and the slices' M6 supply pins
+through via stacks of two cut columns, with four, four and three cuts on
+V6, V7 and V8.
+
+Your grid must land on every M9 shape of both nets, since a strap that is
 not fed reaches the cells beneath it only through M8 and the rails. The
-sign-off's static drop analysis fed every M9 strap over its whole length.
-Bumps or a coarser grid above the straps add a drop of their own, which
-has not been analysed.
+sign-off's static drop analysis fed all 55 M9 shapes (27 of VDD, 28 of
+VSS) over their whole length. Bumps or a coarser grid above the straps
+add a drop of their own, which has not been analysed.
 
 The static drop budget is 3% per rail (21 mV at 0.7 V), shared as 1%
 inside a slice and 2% at the top, because the drops of the two levels add.
@@ -91,20 +140,25 @@ inside a slice and 2% at the top, because the drops of the two levels add.
      - met
    * - top
      - 2%
-     - 3.95% (27.7 mV at the slices' supply pins)
-     - 17.4% (122 mV in the north strip's rows)
-     - sign-off of ``mlp_engine.45``
-     - open
+     - 1.77% (12.4 mV at slice 1's supply pins)
+     - 1.65% (11.5 mV at an activation code macro)
+     - sign-off of ``mlp_engine.51``
+     - met
+   * - both
+     - 3%
+     - 2.39%
+     - 2.29%
+     - the sum of the two rows above
+     - met
 
-The top's VDD drop sits at the via stacks of one cut column that join M9
-to the slices' M6 pins. Its VSS drop sits in the 5.4 um strip along the
-north edge, whose rows have no VSS strap on M8 (Whole sign-off runs, Top,
-sixth run). Until these are closed, expect the cells along the north edge
-to see their ground up to 122 mV above VSS, even with your grid ideal.
+The top's figures are those of the sign-off of ``mlp_engine.51`` (Top
+closure, Static drop). The sum bounds the drop that a cell inside a
+slice sees with your grid ideal, at most 16.8 mV on VDD and 16.0 mV on
+VSS.
 
-The whole block took 568.5 mW on the sign-off's workload, slices
-included, and one slice took 101.5 mW in its own run. Both figures rest
-on the macro estimates given below.
+The whole block took 567.2 mW on the sign-off's workload, slices
+included, in the same run, and one slice took 101.5 mW in its own run.
+Both figures rest on the macro estimates given below.
 
 Clock
 -----
@@ -124,19 +178,19 @@ runs at 10 ns.
      - FF (ps)
      - run
    * - the top's own, mean arrival from ``clk``
-     - 340.3
-     - 257.8
-     - 211.1
-     - sign-off of ``mlp_engine.45``
+     - 326.2
+     - 245.2
+     - 199.4
+     - sign-off of ``mlp_engine.51``
    * - the top's flops, least to most
-     - 328.8 to 366.1
+     - 313.0 to 338.5
      -
-     - 200.3 to 234.0
-     - flat timing on ``mlp_engine.45`` with ``mlp_slice.15``
+     - 188.1 to 213.5
+     - flat timing on ``mlp_engine.51`` with ``mlp_slice.15``
    * - the slices' flops, every copy, from ``clk``
-     - 327.3 to 349.3
+     - 314.2 to 331.5
      -
-     - 200.5 to 216.3
+     - 193.7 to 205.6
      - the same
    * - a slice's own, mean arrival from its pin
      - 176.9
@@ -145,11 +199,14 @@ runs at 10 ns.
      - sign-off of ``mlp_slice.15``
 
 The top balances its registers against the slices, so every register that
-a port reaches is clocked about 340 ps after ``clk`` at SS. The top's
-clock skew at its own registers was 37.3 ps, and 13.0 ps between the
-registers on port paths. Give the registers that drive and sample the
-block's ports the same insertion delay at every corner, because the port
-budgets below count from the mean arrival of the block's own registers.
+a port reaches is clocked about 326 ps after ``clk`` at SS. In the
+sign-off of ``mlp_engine.51`` the top's clock skew at its own registers
+was 27.7 ps, and no register on a port path stood more than 9.1 ps from
+the mean arrival. Flat timing, which extracts as the flow does, put the
+mean over the top's flops at 321.5 ps at SS (Top closure, Flat timing).
+Give the registers that drive and sample the block's ports the same
+insertion delay at every corner, because the port budgets below count
+from the mean arrival of the block's own registers.
 
 Reset
 -----
@@ -173,10 +230,9 @@ The path from the ``rst_n`` pin to the synchronizer is bounded to one
 period (680 ps) and has no hold check, because no clock launches it. A
 synchronous source is not needed. In shift mode ``scan_mode`` = 1 hands
 ``rst_n`` to the tester through the synchronizer's bypass, with a bound of
-one shift period. The four-state reset check ran the top's RTL from all
-unknowns through reset, register reads, a small token and an abort for
-1,408 cycles with no unknown control output (Own checks on the final
-netlists).
+one shift period. The four-state reset check ran from all unknowns
+through reset, register reads, a small token and an abort for 1,408
+cycles with no unknown control output (Top closure, Own checks).
 
 Port budgets
 ------------
@@ -202,14 +258,14 @@ your capturing registers must meet their hold with their own wire.
      - ``wt_valid``, ``wt_data``, ``wt_ready``
      - 300
      - 380
-     - met at sign-off, and hold misses by 0.9 ps on ``wt_data[1747]`` in
-       flat timing on ``mlp_engine.45``
+     - met, with the worst hold of flat timing, +6.9 ps on
+       ``wt_data[1414]`` at FF
    * - activation load
      - ``act_valid``, ``act_data``, ``act_ready``
      - 270
      - 410
-     - open, ``act_data`` to the code write registers misses by 13.8 ps
-       on ten paths, sign-off of ``mlp_engine.45``
+     - met, with the sign-off's worst hold, +5.2 ps from ``act_data[116]``
+       to its code write register at FF
    * - partial sums to the reduction network
      - ``psum_valid``, ``psum_data``, ``psum_ready``
      - 340
@@ -220,23 +276,25 @@ your capturing registers must meet their hold with their own wire.
        ``reg_rdata``
      - 370
      - 310
-     - open, ``reg_rdata`` misses by 14.6 ps in flat timing on
-       ``mlp_engine.45``, where the sign-off of the top alone passed it
+     - met
    * - scan chain ends
      - ``scan_in``, ``scan_out``
      - 300
      - 380
-     - met
+     - met, with the worst setup of both runs, from ``scan_in[0]`` into
+       slice 0, +8.6 ps at sign-off and +4.4 ps in flat timing
    * - clock, reset and scan controls
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
      - none
      -
      - ``rst_n`` as under Reset
 
-The constraints assume a BUFx4_ASAP7_75t_L driving each input and 4 fF on
-each output. Until the top is closed, plan for at most 256 ps outside on
-the activation inputs and 355 ps on the register port's outputs.
-``scan_en`` and ``scan_mode`` must be held at 0 in functional use.
+The states are those of the whole sign-off of ``mlp_engine.51`` and of
+flat timing on ``mlp_engine.51`` with ``mlp_slice.15``, which met setup
+and hold on every path (Top closure, Setup and Flat timing). The
+constraints assume a BUFx4_ASAP7_75t_L driving each input and 4 fF on each
+output. ``scan_en`` and ``scan_mode`` must be held at 0 in functional
+use.
 
 Scan
 ----
@@ -257,7 +315,7 @@ chain.
      - ``mlp_slice.15``
    * - 16 to 19
      - 3,742 or 3,743
-     - ``mlp_engine.45``
+     - ``mlp_engine.51``
 
 The lengths are those that the stitch of each layout wrote. A shift takes
 3,743 cycles, 37.4 us at the 10 ns shift clock. To shift, hold
@@ -265,8 +323,8 @@ The lengths are those that the stitch of each layout wrote. A shift takes
 selects the chains and hands the reset to you. ASAP7's scan flops have an
 inverted output alone, so a bit is inverted at every flop of a chain.
 The scan shift check shifted a flush and a random pattern through all 20
-chains of the final netlists and passed (Own checks on the final
-netlists). It simulates without delays.
+chains of the netlists of ``mlp_engine.51`` and ``mlp_slice.15`` and
+passed (Top closure, Own checks). It simulates without delays.
 
 Only the functional and shift modes are constrained. Capture with
 ``scan_mode`` = 1 and ``scan_en`` = 0 is not timed, and no test patterns
@@ -293,7 +351,9 @@ Views
 -----
 
 ``make views`` writes the views of both levels from their final layouts
-into build/views/, and reads each one back. Nothing built is committed.
+into build/views/, and reads each one back. It builds the layouts first
+if they are out of date, and the top's views are made with the slice's
+views from the same folder. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +388,10 @@ a level hold the same resistance and capacitance. They are written under
 each corner's name so that a corner's model, netlist and parasitics go
 together. The sign-off also extracted one set for all corners.
 
-``make views`` on ``mlp_slice.15`` and ``mlp_engine.45`` read back every
+The read-back links each level's abstract, netlist, parasitics and both
+modes' constraints in one session a corner and opens each GDS for its top
+cell. A read error, or a constraint that matches nothing, fails it.
+``make views`` on ``mlp_slice.15`` and ``mlp_engine.51`` read back every
 file (Hand-off views and the two-lane check). The worst setup slack over
 both modes, with the views' own parasitics, was:
 
@@ -344,25 +407,34 @@ both modes, with the views' own parasitics, was:
      - +73.6 ps
      - +98.9 ps
    * - top
-     - -7.6 ps
-     - +69.6 ps
-     - +113.0 ps
+     - +7.2 ps
+     - +90.0 ps
+     - +131.3 ps
 
-The slice's models equal the views that the top was built and signed
-off with. The top's slow figure is near the flow's own -7.1 ps, since the
-views are extracted and timed as the flow does, and the sign-off read
--13.8 ps on the same layout.
+The slice's models equal, line for line, those that the top was built and
+signed off with. The top's slow figure is near the flow's own +5.4 ps on
+``mlp_engine.51``, since the views are extracted and timed as the flow
+does, and the sign-off read +8.6 ps on the same layout.
+``VIEWS_SLICE``, ``VIEWS_ENGINE`` and ``VIEWS_DIR`` name the build folders
+and the views folder for any other pair of layouts.
 
-For the layouts with the partial-sum saturation change, ``make views-eco``
-runs the same rules on build/mlp_slice_eco and build/mlp_engine_eco into
-build/views-eco/. ``VIEWS_SLICE``, ``VIEWS_ENGINE`` and ``VIEWS_DIR`` name
-the folders for any other pair. ``make views-eco`` ran once, on changed
-layouts that were still being closed, and read every view back (Hand-off
-views and the two-lane check). Rerun it on the recorded changed layouts
-before you use those views.
+Views with the saturation change
+--------------------------------
+
+The layouts with the partial-sum saturation change are still being laid
+out. Once they are, ``make views-eco`` writes and reads back their views
+by the same rules, from build/mlp_slice_eco and build/mlp_engine_eco into
+build/views-eco/. Their figures will stand in the saturation change's
+layout record once it is written, and until then this guide gives none.
+The one earlier run of ``make views-eco``, on layouts in progress, does
+not stand for the layouts that will be handed off.
 
 Open items
 ----------
+
+Nothing is open at the top's sign-off, whose whole run on
+``mlp_engine.51`` ended SIGNOFF PASS. The items below are limits of what
+was checked or handed off.
 
 .. list-table::
    :header-rows: 1
@@ -370,20 +442,22 @@ Open items
    * - item
      - figure
      - run
-   * - top setup at SS
-     - -13.8 ps on ten activation port paths (-60.9 ps in all)
-     - sign-off of ``mlp_engine.45``
-   * - top static drop
-     - VDD 3.95%, VSS 17.4%, against 2%
-     - sign-off of ``mlp_engine.45``
-   * - flat timing across both levels
-     - setup -14.6 ps on ``reg_rdata``, hold -0.9 ps on one weight
-       input, boundary and hand-off paths up to 1.4 ps short
-     - flat timing on ``mlp_engine.45`` with ``mlp_slice.15``
    * - the top's global route
-     - 3,683 overflows before detailed routing, with no router violation
-       after it
-     - ``mlp_engine.45``
+     - three gcell edges take one track each of the router's reserve, none
+       is short of free tracks, and the detailed route has no violation
+     - ``mlp_engine.51``
+   * - design rules
+     - the deck ran on 205 of the die's 1,024 windows and found no
+       violation
+     - sign-off of ``mlp_engine.51``
+   * - connectivity
+     - the GDS's metal and vias were traced to the cells' pins, the
+       slices to their pins alone, and no device was extracted, since the
+       platform has no LVS deck
+     - sign-off of ``mlp_engine.51``
+   * - supply above M9
+     - not analysed, the sign-off fed every M9 shape ideally
+     -
    * - slices at ``LANES`` = 2
      - both levels elaborate, the lint finds the drain half driven and
        the testbench fails on unknown partial sums
@@ -394,6 +468,6 @@ Open items
    * - capture mode and test patterns
      - not timed, none provided
      -
-   * - views of the changed layouts
-     - built once on unrecorded layouts
+   * - views with the saturation change
+     - not built on its final layouts
      - ``make views-eco``

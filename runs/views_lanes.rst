@@ -43,6 +43,29 @@ number yet. Every view was read back, the slice with 119,446 instances
 (70 more) and +17.3 ps at the slow corner, +74.3 ps typical and +100.2 ps
 fast, and the top with the same figures as above.
 
+``make views`` ran again on ``mlp_slice.15`` and the top's closure layout
+``mlp_engine.51`` (49914a7, four threads), from build folders seeded with
+both layouts, whose stamps matched, so only the GDS streams were rerun and
+they gave the same bytes. Every view was read back::
+
+    views: mlp_engine GDS read, top cell mlp_engine, 234 cells, 315.792 x 318.060 um
+    views: mlp_engine slow read, 3085 signal and 2 supply pins in the LEF, the signal pins in the Liberty too, 181552 instances, parasitics and both modes read, worst setup 7.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slow
+     - typical
+     - fast
+   * - top on ``mlp_engine.51``, worst setup over both modes
+     - +7.2 ps
+     - +90.0 ps
+     - +131.3 ps
+
+The slice's lines and its models are the same as above. The top's GDS
+now has the die's size.
+
 The read-back was seen to fail three ways. Its first version counted the
 supply pins against the Liberty and failed every corner (``the LEF has
 1005 pins and the Liberty 1003``). A copy of the slice's abstract cut at
