@@ -596,8 +596,10 @@ strap stands at each such place:
    * - channel between slices 0 and 1, over the scale file
      - VDD at the middle, VSS 0.8 um inside each slice, VDD 4.2 um beyond
 
-Between these the supplies alternate at most 8.5 um apart, which gives
-53 straps, 26 over each slice. 4.2 um is the closest that the grid
+Between these the supplies alternate at most 8.5 um apart wherever a
+strap fits 4.2 um from its neighbours, and 11.8 um apart in the two gaps
+that flank the channel's straps, which gives 53 straps, 26 over each
+slice. 4.2 um is the closest that the grid
 generator keeps two straps.
 
 The static drop budget of 3% per rail is shared as 1% inside a slice and

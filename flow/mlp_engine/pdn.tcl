@@ -42,16 +42,16 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Feed the M6 straps from M9 as well
-# Stacks of three cut columns, as over the slices, at each crossing. The
-# V6 cuts are 0.288 um bars, which keep the deck's 45 nm spacing only
-# 0.34 um apart.
+# Stacks of two cut columns, as over the slices, at each crossing. The V6
+# cuts are 0.288 um bars, which keep the deck's 45 nm spacing only 0.34 um
+# apart. Rows 0.078 um apart give four cuts on V6 and V7, and the tool
+# widens V8's to 0.098 um, which gives three.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.078} -max_columns 2
 
 # Join the slices
-# Each slice's M6 straps meet the M9 straps in stacks of three cut
-# columns, 9, 9 and 6 cuts on V6, V7 and V8 for 2.9 ohm. With one column
-# (8.6 ohm) and M9 every 10.8 um the slices' pins read 27.7 mV of drop,
-# and with three columns 19.5 mV.
+# Each slice's M6 straps meet the M9 straps in stacks of two cut columns,
+# 8, 8 and 6 cuts on V6, V7 and V8 for 3.1 ohm. With one column (8.6 ohm)
+# and M9 every 10.8 um the slices' pins read 27.7 mV of drop.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.34 0.078} -max_columns 2
 
