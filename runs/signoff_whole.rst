@@ -548,3 +548,25 @@ minutes at six jobs (563cf3d, build/so_full/slice_eco1)::
 Setup +19.1 ps, hold +9.0 ps (8.955 ps), static drop 0.64%, 101.5 mW, as
 the signed-off slice.
 
+Changed top
+-----------
+
+The top ``mlp_engine.51`` with the changed slices' GDS and views
+(``make eco-engine``) was judged whole in 31 minutes at eight jobs, with
+the changed slice's run as its ``levels`` reference (563cf3d,
+build/so_full/engine_eco1). Every check passed but the record, since
+runs/signoff.csv had no row for this design yet::
+
+    PASS  slack        42 of 42 items passed, 388 s
+    PASS  mutants      2 of 2 items passed, 1572 s
+    PASS  drc          3 of 3 items passed, 1736 s
+    PASS  ir           2 of 2 items passed, 770 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mlp_engine_eco: run once with --record, and commit it
+    SIGNOFF FAIL mlp_engine_eco (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +8.6 ps, hold +5.2 ps and 567.2 mW, the frozen top's figures to
+0.03 mW. Its figures went into runs/signoff.csv
+(``make record-signoff-mlp_engine_eco``), and the whole run of
+``make signoff`` judges it again with them.
+
