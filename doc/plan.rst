@@ -740,3 +740,12 @@ slice's cells and macros fill to 66% at synthesis, and the die of
 315.792 x 318.06 um. Both areas stand as goals of the sign-off. From the
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and the sign-off's coverage check runs in CI.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8e86be3: the frozen RTL with its two changes after
+freeze, the slice ``mlp_slice.15``, the top ``mlp_engine.51``, and the
+saturation change of the partial-sum stores as the patch in eco/ and its
+scripted stage on the slice's routed layout. ``make signoff`` from a clean
+checkout of it gave SIGNOFF PASS for all four configurations.

@@ -570,3 +570,54 @@ Setup +8.6 ps, hold +5.2 ps and 567.2 mW, the frozen top's figures to
 (``make record-signoff-mlp_engine_eco``), and the whole run of
 ``make signoff`` judges it again with them.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran in a fresh clone of 8e86be3 with an empty build
+folder. It rebuilt both levels and the saturation change to the same
+bytes as the runs above (the DEF of ``mlp_engine.51`` and of
+``mlp_slice_eco.2``, the GDS of ``mlp_slice.15``), and judged each
+configuration whole, the frozen design's and the change's side by side::
+
+    slice-layout       pass    2 min
+    engine-layout      pass    8 min
+    eco-slice          pass    1 min
+    slice-signoff      pass   21 min  SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    eco-slice-signoff  pass   20 min  SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco-engine         pass    0 min
+    engine-signoff     FAIL    4 min
+    eco-engine-signoff pass   29 min  SIGNOFF PASS mlp_engine_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    equivalence        pass    0 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    0 min
+    flow-checks        pass    0 min
+    views              pass    1 min
+    eco-views          pass    1 min
+
+The top's run was killed by the kernel for memory four minutes in
+(``Out of memory: Killed process 18187 (python3)``): a release run of the
+changed slice had been started beside the two top runs of ``make
+signoff``, three sign-off runs at once. That release run was stopped, and
+the step's own command was run again in the same checkout and build
+folder::
+
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 51 minutes at four jobs. So every configuration passed its whole
+run from that clean checkout, but ``make signoff`` itself has not yet
+shown every step passing in one unbroken run.
+
+Release runs
+------------
+
+``signoff run --release`` on 8e86be3 passed for the slice
+(build/so_full/release_slice, 29 checks) and for the changed slice
+(build/so_full/release_slice_eco, 30 checks). It was not run for the top
+or the changed top, for want of time before this landing.
+
+Flat timing, the own checks and the flow checks ran on the rebuilt
+layouts. A step shown as 0 minutes took under half a minute.
+
