@@ -615,8 +615,48 @@ Release runs
 
 ``signoff run --release`` on 8e86be3 passed for the slice
 (build/so_full/release_slice, 29 checks) and for the changed slice
-(build/so_full/release_slice_eco, 30 checks). It was not run for the top
-or the changed top, for want of time before this landing.
+(build/so_full/release_slice_eco, 30 checks).
+
+The two tops' release runs followed in the next session, on the same
+build: every input that the runs hash (the DEFs, GDS, netlists, RTL,
+benches and constraints) had the bytes of the runs above, and the commits
+after 8e86be3 change only documents. The top, with the slice's run
+(build/so_full/slice7) as its levels reference, and the changed top, with
+the changed slice's run (build/so_full/slice_eco1), ran side by side at
+four jobs each, about 50 minutes each::
+
+    signoff run signoff/mlp_engine.toml --release -j 4 -D slice_report=build/so_full/slice7/report.json --out build/so_full/release_engine
+    PASS  gatesim      22 of 22 items passed, 1341 s
+    PASS  mutants      2 of 2 items passed, 2751 s
+    PASS  drc          3 of 3 items passed, 2951 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run signoff/mlp_engine_eco.toml --release -j 4 -D slice_report=build/so_full/slice_eco1/report.json --out build/so_full/release_engine_eco
+    PASS  gatesim      24 of 24 items passed, 1518 s
+    PASS  mutants      2 of 2 items passed, 2770 s
+    PASS  drc          3 of 3 items passed, 2944 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlp_engine_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both give setup +8.6 ps, hold +5.2 ps and 567.2 mW. The top has no
+extra bench, so its release count of mutants is the whole run's: 28 of 30
+and 20 of 20, with the same two survivors. Neither can show at the
+engine's pins, and the bench may not reach inside the design:
+
+* The h bank's address bit stuck at 1 moves the write and the read of a
+  word to the same wrong address. Each chunk is written and read back in
+  the next cycles and never held beside another word of that bank, so no
+  pin sees the alias. The sign-off sets such a mutant aside only when its
+  analysis ends, which it does not on a design of this size.
+* The clock gate's test enable stuck at 1 clocks the epilogue's datapath
+  registers in every cycle; their outputs are read only when valid.
+  The sign-off holds the test enable at 0, as [[inserted]] states, and
+  again its analysis does not end on this design.
+
+So all four configurations have passed ``signoff run --release``.
 
 Flat timing, the own checks and the flow checks ran on the rebuilt
 layouts. A step shown as 0 minutes took under half a minute.
