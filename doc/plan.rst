@@ -748,5 +748,6 @@ Release 1.0 is commit 8e86be3: the frozen RTL with its two changes after
 freeze, the slice ``mlp_slice.15``, the top ``mlp_engine.51``, and the
 saturation change of the partial-sum stores as the patch in eco/ and its
 scripted stage on the slice's routed layout. ``make signoff`` from a clean
-checkout of it gave SIGNOFF PASS for all four configurations, and
+checkout of it gave SIGNOFF PASS for all four configurations, every step
+passing in one run, and
 ``signoff run --release`` passed for each of them.

@@ -607,8 +607,43 @@ folder::
     SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 It took 51 minutes at four jobs. So every configuration passed its whole
-run from that clean checkout, but ``make signoff`` itself has not yet
-shown every step passing in one unbroken run.
+run from that clean checkout, but this run of ``make signoff`` did not
+show every step passing in one unbroken run; the second run below did.
+
+make signoff from a clean checkout, second run
+----------------------------------------------
+
+``make signoff SIGNOFF_CORES=4`` ran alone, with no other run on the
+machine, in a fresh clone of 8631491 (whose build inputs are those of
+8e86be3: the commits between change only documents) with an empty build
+folder and an empty HOME. It rebuilt the slice, the top and the
+saturation change to the same bytes as the main build (the DEF and GDS
+of ``mlp_slice.15`` and ``mlp_engine.51``, the DEF of ``mlp_slice_eco.2``
+and both synthesized netlists), and every step passed in one run of 88
+minutes::
+
+    slice-layout       pass    2 min
+    engine-layout      pass    7 min
+    eco-slice          pass    1 min
+    slice-signoff      pass   22 min  SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    eco-slice-signoff  pass   24 min  SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco-engine         pass    0 min
+    engine-signoff     pass   51 min  SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    eco-engine-signoff pass   51 min  SIGNOFF PASS mlp_engine_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    equivalence        pass    0 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    0 min
+    flow-checks        pass    0 min
+    views              pass    1 min
+    eco-views          pass    1 min
+
+The figures are those of the runs above: slice setup +19.1 ps and hold
++9.0 ps, top setup +8.6 ps and hold +5.2 ps, static drop 0.64% and 1.77%,
+101.5 mW and 567.2 mW; flat timing setup +4.4 ps and hold +6.9 ps. A step
+shown as 0 minutes took under half a minute; each of them ran in full on
+this build (flat timing, for instance, read both netlists and all their
+parasitics for each mode and corner).
 
 Release runs
 ------------
