@@ -451,9 +451,11 @@ was checked or handed off.
        is short of free tracks, and the detailed route has no violation
      - ``mlp_engine.51``
    * - design rules
-     - the deck ran on 205 of the die's 1,024 windows and found no
-       violation
-     - sign-off of ``mlp_engine.51``
+     - each run of the deck takes 205 of the die's 1,024 windows; the
+       whole run's draw and five more drawn with other seeds found no
+       violation, and the union of the six draws was not worked out
+     - sign-off of ``mlp_engine.51`` and its further design-rule draws
+       (Whole sign-off runs, further design-rule draws)
    * - connectivity
      - the GDS's metal and vias were traced to the cells' pins, the
        slices to their pins alone, and no device was extracted, since the

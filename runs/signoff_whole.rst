@@ -610,6 +610,9 @@ It took 51 minutes at four jobs. So every configuration passed its whole
 run from that clean checkout, but this run of ``make signoff`` did not
 show every step passing in one unbroken run; the second run below did.
 
+Flat timing, the own checks and the flow checks ran on the rebuilt
+layouts. A step shown as 0 minutes took under half a minute.
+
 make signoff from a clean checkout, second run
 ----------------------------------------------
 
@@ -693,6 +696,43 @@ engine's pins, and the bench may not reach inside the design:
 
 So all four configurations have passed ``signoff run --release``.
 
-Flat timing, the own checks and the flow checks ran on the rebuilt
-layouts. A step shown as 0 minutes took under half a minute.
+Further design-rule draws
+-------------------------
 
+The sign-off's deck runs on a drawn share of the die's 10 um windows: 36
+of the slice's 176 and 205 of the top's 1,024 in each run. ``--seed``
+draws other windows. After the release runs, the DRC check alone was run
+again with other seeds on the same GDS (each run a PARTIAL run of that
+check, not a sign-off), on the changed slice, whose layout holds the
+frozen slice's and the change's cells, and on the top::
+
+    signoff run signoff/mlp_slice_eco.toml --only drc --seed N -j 4 --out build/so_drc/slice_eco_sN
+    signoff run signoff/mlp_engine.toml --only drc --seed N -j 7 -D slice_report=build/so_full/slice7/report.json --out build/so_drc/engine_sN
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - seed
+     - windows
+     - drc
+     - minutes
+   * - ``mlp_slice_eco.2``
+     - 2, 3, 4, 5
+     - 36 of 176 each
+     - PASS, 3 of 3 items, each seed
+     - 7, 7, 6, 6
+   * - ``mlp_engine.51``
+     - 2, 3, 4, 5, 6
+     - 205 of 1,024 each
+     - PASS, 3 of 3 items, each seed
+     - 30, 18, 18, 18, 17
+
+With the whole runs' own draw, that makes five draws of the changed
+slice and six of the top. In each, the markers of the rules that stock
+blocks also break (22,022 to 22,785 in the slice, 155,184 to 156,941 in
+the top) are counted and not judged, as in the whole runs.
+
+Every draw passed. Which windows the draws share was not worked out, so
+the union that they cover is not stated here; each draw holds as many
+windows as the whole runs' draws.
