@@ -20,6 +20,8 @@ SLICE_UNITS ?= dot_lane psum_store silu_epilogue
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mlp_slice.json"))["files"]))')
 
 FLOW_COMMON = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/report.tcl flow/lib/scan.tcl $(TOOL_FILES)
+# Spare cells: the plan and the stage's library, read by both levels
+SPARE_FLOW = flow/spares/plan.tsv flow/lib/spares.tcl
 SLICE_SDC = flow/mlp_slice/func.sdc flow/mlp_slice/shift.sdc
 ENGINE_SDC = flow/mlp_engine/func.sdc flow/mlp_engine/shift.sdc
 
@@ -34,7 +36,7 @@ define stamp
 endef
 
 .PHONY: FORCE all slice engine checks flow-checks pictures record record-slice record-engine clean-slice clean-engine
-.PHONY: $(foreach level,slice engine,$(foreach stage,synth floorplan pdn place cts route eco final views,$(level)-$(stage)))
+.PHONY: $(foreach level,slice engine,$(foreach stage,synth floorplan pdn place spares cts route eco final views,$(level)-$(stage)))
 
 .DELETE_ON_ERROR:
 
@@ -68,7 +70,9 @@ $(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/floorplan.odb flow/mlp_slice/pdn.tcl $(SLI
 	$(stamp)
 $(SLICE_DIR)/place.inputs: $(SLICE_DIR)/pdn.odb flow/mlp_slice/place.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
-$(SLICE_DIR)/cts.inputs: $(SLICE_DIR)/place.odb flow/mlp_slice/clock.tcl $(SLICE_FLOW) FORCE
+$(SLICE_DIR)/spares.inputs: $(SLICE_DIR)/place.odb flow/mlp_slice/spares.tcl $(SPARE_FLOW) $(SLICE_FLOW) FORCE
+	$(stamp)
+$(SLICE_DIR)/cts.inputs: $(SLICE_DIR)/spares.odb flow/mlp_slice/clock.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
 $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/cts.odb flow/mlp_slice/route.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
@@ -82,7 +86,7 @@ $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.inputs
 	@mkdir -p $(SLICE_DIR)/logs
 	$(SLICE_RUN) $(call place_and_route,flow/mlp_slice/$(subst cts,clock,$*).tcl,$(SLICE_DIR)/logs/$*.log)
 
-slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco: slice-%: $(SLICE_DIR)/%.odb
+slice-floorplan slice-pdn slice-place slice-spares slice-cts slice-route slice-eco: slice-%: $(SLICE_DIR)/%.odb
 
 # Layout streams
 # The macros have no layout of their own in the platform and stay empty.
@@ -157,7 +161,9 @@ $(ENGINE_DIR)/pdn.inputs: $(ENGINE_DIR)/floorplan.odb flow/mlp_engine/pdn.tcl $(
 	$(stamp)
 $(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/pdn.odb flow/mlp_engine/place.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
-$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb flow/mlp_engine/clock.tcl $(ENGINE_FLOW) FORCE
+$(ENGINE_DIR)/spares.inputs: $(ENGINE_DIR)/place.odb flow/mlp_engine/spares.tcl $(SPARE_FLOW) $(ENGINE_FLOW) FORCE
+	$(stamp)
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/spares.odb flow/mlp_engine/clock.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
 $(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb flow/mlp_engine/route.tcl $(ENGINE_FLOW) FORCE
 	$(stamp)
@@ -171,7 +177,7 @@ $(ENGINE_DIR)/%.odb: $(ENGINE_DIR)/%.inputs
 	@mkdir -p $(ENGINE_DIR)/logs
 	$(ENGINE_RUN) $(call place_and_route,flow/mlp_engine/$(subst cts,clock,$*).tcl,$(ENGINE_DIR)/logs/$*.log)
 
-engine-floorplan engine-pdn engine-place engine-cts engine-route engine-eco: engine-%: $(ENGINE_DIR)/%.odb
+engine-floorplan engine-pdn engine-place engine-spares engine-cts engine-route engine-eco: engine-%: $(ENGINE_DIR)/%.odb
 
 $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(SLICE_DIR)/final.gds flow/lib/gds.py
 	@echo "streaming mlp_engine"

@@ -1,7 +1,7 @@
 # Slice clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage place
+load_stage spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the tree
