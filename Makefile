@@ -188,8 +188,9 @@ engine-final: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.gds
 engine: engine-final
 
 # Checks of the layouts
-# The floorplan targets are held on the placed layout, before hold repair
-# and the clock tree add their cells. The flavour check and the flow gate
+# The floorplan targets are held on the placed layout with its spares,
+# before hold repair and the clock tree add their cells. The spare check
+# must also fail on a copy of that layout with one cluster taken out. The flavour check and the flow gate
 # take each level's last stage, the one whose figures were written last.
 # A level that has not been placed fails, and every check runs before the
 # target fails.
@@ -197,8 +198,13 @@ last_stage = $(basename $(notdir $(firstword $(shell ls -t $(1)/*.metrics 2>/dev
 
 flow-checks:
 	@status=0; \
-	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/place.def || status=1; \
-	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/place.def --lef $(SLICE_DIR)/views/mlp_slice.lef || status=1; \
+	python3 flow/checks/floorplan.py --level mlp_slice --def $(SLICE_DIR)/spares.def || status=1; \
+	python3 flow/checks/floorplan.py --level mlp_engine --def $(ENGINE_DIR)/spares.def --lef $(SLICE_DIR)/views/mlp_slice.lef || status=1; \
+	mkdir -p $(BUILD)/checks; \
+	python3 tests/cases/drop_cluster.py $(SLICE_DIR)/spares.def $(BUILD)/checks/dropped_cluster.def || status=1; \
+	python3 flow/checks/spares.py --level mlp_slice --def $(BUILD)/checks/dropped_cluster.def > $(BUILD)/checks/dropped_cluster.log; \
+	if grep -q '^spares: FAIL' $(BUILD)/checks/dropped_cluster.log; then echo "flow-checks: the spare check failed with one cluster taken out"; \
+	else echo "flow-checks: the spare check passed with one cluster taken out"; status=1; fi; \
 	python3 flow/checks/vt_share.py $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def || status=1; \
 	python3 flow/checks/flow_gate.py --level mlp_slice --build $(SLICE_DIR) --pending signoff/pending --pending flow/checks/pending || status=1; \
 	python3 flow/checks/flow_gate.py --level mlp_engine --build $(ENGINE_DIR) --pending signoff/pending --pending flow/checks/pending || status=1; \

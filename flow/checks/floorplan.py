@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import spares
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 ROW = 0.27
 TRACK_GRID = 0.432
@@ -179,6 +181,10 @@ def main():
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells if not c["master"].startswith(fill))
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros)
     utilization = (cell_area + macro_area) / (width * height)
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells if c["name"].startswith("spare_"))
+    spare_count = sum(1 for c in cells if c["name"].startswith("spare_"))
+    print(f"[{args.level}] note: {spare_count} spare cells take {spare_area:.1f} um2; utilization "
+          f"{utilization:.3f} with them, {(cell_area - spare_area + macro_area) / (width * height):.3f} without")
     if target["utilization"]:
         low, high = target["utilization"]
         report.check(low <= utilization <= high, f"utilization {utilization:.3f} within {low} to {high}")
@@ -261,6 +267,10 @@ def main():
     else:
         report.check("M7" not in strap_layers and {"M8", "M9"} <= set(strap_layers),
                      f"supply straps on {strap_layers}: M8 and M9, none on M7")
+
+    # Spare cells as planned (see the specification, Spare cells)
+    for key, ok, text in spares.judge(args.level, args.def_file):
+        report.check(ok, text)
 
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0

@@ -7,7 +7,10 @@ import os
 import re
 import sys
 
-STAGES = ("final", "eco", "route", "cts", "place", "floorplan")
+import spares
+
+STAGES = ("final", "eco", "route", "cts", "spares", "place", "floorplan")
+SPARED = ("final", "eco", "route", "cts", "spares")
 ROUTED = ("final", "eco", "route")
 CLOCKED = ("final", "eco", "route", "cts")
 MODES = ("func", "shift")
@@ -155,7 +158,14 @@ def main():
             gate.say(f"note: {stage} has ideal clocks, so hold is not judged")
         if not any(key.startswith("setup_") for key in figures):
             raise KeyError("setup slack by mode")
-    except (OSError, KeyError, ValueError) as error:
+
+        # Spare cells, from the stage's layout (see the specification, Spare cells)
+        if stage in SPARED:
+            for key, ok, text in spares.judge(args.level, os.path.join(args.build, f"{stage}.def"), say=gate.say):
+                gate.check(f"spares:{key}", ok, text)
+        else:
+            gate.say(f"note: {stage} comes before the spare stage, so spares are not judged")
+    except (OSError, KeyError, ValueError, IndexError) as error:
         gate.failures += 1
         gate.say(f"FAIL: the gate could not read what it needs: {error!r}")
 
