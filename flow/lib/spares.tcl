@@ -4,7 +4,8 @@
 # spread over the placed cells of each region of the plan, found by name,
 # by cutting the region's cells in halves across their longer spread
 # until there is one part for each cluster; a cluster stands at the
-# median of its part. Every spare input is tied low through the
+# median of its part. A last region, @cover, puts each of its clusters on
+# the placed cell farthest from every cluster before it. Every spare input is tied low through the
 # cluster's tie cells, every output is left open, and the gates and ties
 # are dont_touch and FIRM (FIXED in the DEF). Spare flops have their clock pin on the clock
 # net before the tree is built, so the tree takes them in; they are FIRM
@@ -50,7 +51,8 @@ proc spare_region_points {pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set points {}
-  foreach inst [$block getInsts] {
+  set insts [$block getInsts]
+  foreach inst $insts {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
@@ -159,19 +161,67 @@ proc spare_cluster {plan prefix x y clock_net} {
   return $insts
 }
 
+# Sites that cover what the regions left far from a spare
+# Each site in turn goes to the placed cell farthest from every site so
+# far, so that the clusters reach the cells that no unit region holds,
+# such as port buffers at the die's edges.
+proc spare_cover_sites {points sites count} {
+  set far {}
+  foreach point $points {
+    lassign $point px py
+    set best Inf
+    foreach site $sites {
+      lassign $site sx sy
+      set best [expr {min($best, abs($px - $sx) + abs($py - $sy))}]
+    }
+    lappend far $best
+  }
+  set added {}
+  for {set k 0} {$k < $count} {incr k} {
+    set worst -1.0
+    set index 0
+    set at 0
+    foreach distance $far {
+      if {$distance > $worst} {
+        set worst $distance
+        set at $index
+      }
+      incr index
+    }
+    set site [lindex $points $at]
+    flow_progress [format "cover site %d at %.1f %.1f um, %.1f um from the nearest site before it" [expr {$k + 1}] {*}$site $worst]
+    lappend added $site
+    lassign $site sx sy
+    set updated {}
+    foreach point $points distance $far {
+      lassign $point px py
+      lappend updated [expr {min($distance, abs($px - $sx) + abs($py - $sy))}]
+    }
+    set far $updated
+  }
+  return $added
+}
+
 # Build every cluster of the plan and write the list of spares
 proc spare_build {plan clock_net list_file} {
   set all {}
   set out [open $list_file w]
   puts $out "# spare cells, written by the spare stage: name type master region cluster"
+  set sites {}
   foreach region [dict get $plan regions] {
     lassign $region name count pattern
-    set points [spare_region_points $pattern]
-    if {[llength $points] < $count} {
-      error "spare region $name: [llength $points] placed cells match $pattern, fewer than its $count clusters"
+    if {$pattern eq "@cover"} {
+      set region_sites [spare_cover_sites [spare_region_points .] $sites $count]
+    } else {
+      set points [spare_region_points $pattern]
+      if {[llength $points] < $count} {
+        error "spare region $name: [llength $points] placed cells match $pattern, fewer than its $count clusters"
+      }
+      set region_sites [spare_sites $points $count]
     }
+    set sites [concat $sites $region_sites]
     set index 0
-    foreach site [spare_sites $points $count] {
+    foreach site $region_sites {
       incr index
       set prefix [format "spare_%s_c%02d" $name $index]
       lassign $site x y
