@@ -72,9 +72,12 @@ fi
 
 # Work out the length of each chain port
 # Each chain list has to name the scan flops of its netlist, no more and
-# no fewer, or it belongs to another run. The top's scan_in[4s+3:4s]
-# and scan_out[4s+3:4s] carry the chains of slice s.
+# no fewer, or it belongs to another run. Every other flop must be a
+# spare cell or one that the level's setup keeps off the chains. The
+# top's scan_in[4s+3:4s] and scan_out[4s+3:4s] carry the chains of
+# slice s.
 python3 - "$level" "$work" > "$work/lengths.txt" <<'EOF' || fail "chain lists do not fit the netlists"
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -89,11 +92,24 @@ def chain_lengths(chains, netlist, setup):
         chain, position, name = line.split(None, 2)
         names[name.replace("\\", "")] = chain
         lengths[int(chain)] = lengths.get(int(chain), 0) + 1
-    flops = set(re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", netlist.read_text(), re.M))
+    text_netlist = netlist.read_text()
+    flops = set(re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", text_netlist, re.M))
     if flops != set(names):
         sys.exit(f"{chains.name} lists {len(names)} flops, {netlist.name} holds {len(flops)} scan flops, "
                  f"{len(flops ^ set(names))} differ")
+    # Every other flop is a spare (spare_*) or one that the setup keeps off
+    # the chains (scan_excluded); spares are on no chain by design
     text = setup.read_text()
+    excluded = re.search(r"^set scan_excluded \{(.*?)\}\s*$", text, re.M)
+    excluded = excluded.group(1).split() if excluded else []
+    plain = re.findall(r"^\s*(DFF\w+|ASYNC\w+)\s+\\?(\S+)\s*\(", text_netlist, re.M)
+    spares = [name for master, name in plain if name.startswith("spare_")]
+    kept_off = [name for master, name in plain if any(fnmatch.fnmatchcase(name, p) for p in excluded)]
+    stray = [name for master, name in plain if name not in spares and name not in kept_off]
+    if stray:
+        sys.exit(f"{netlist.name} holds {len(stray)} flops on no chain that are neither spares nor excluded, first {stray[:3]}")
+    print(f"{netlist.name}: {len(flops)} scan flops on {len(lengths)} chains; off the chains {len(spares)} spare flops "
+          f"and {len(kept_off)} excluded", file=sys.stderr)
     ports = {}
     for kind in ("in", "out"):
         found = re.search(r"set scan_" + kind + r"_ports \{(.*?)\}\s*$", text, re.M)
