@@ -67,3 +67,11 @@ mlp_engine.50,mlp_engine,eco,0.0,0.0,3.6,-,0,12268.3,85168,0.849,5.6,541a43a
 mlp_engine.51,mlp_engine,final,0.0,0.0,3.6,3,0,12268.3,85168,0.849,5.6,541a43a
 mlp_slice_eco.1,mlp_slice_eco,saturate,0.0,0.0,-10.8,-,0,10003.6,67333,0.704,9.1,283e045
 mlp_slice_eco.2,mlp_slice_eco,final,0.0,0.0,9.0,0,0,10027.6,67661,0.705,9.1,283e045
+mlp_slice.16,mlp_slice,spares,0.0,0.0,-15.4,-,-,9626.9,62941,0.680,10.0,812cfb0
+mlp_slice.17,mlp_slice,route,0.0,0.0,8.6,0,0,10121.6,68326,0.711,4.6,812cfb0
+mlp_slice.18,mlp_slice,final,0.0,0.0,8.6,0,0,10121.6,68326,0.711,4.6,812cfb0
+mlp_engine.52,mlp_engine,spares,0.0,0.0,-19.6,-,-,10746.5,70724,0.833,4.7,812cfb0
+mlp_engine.53,mlp_engine,cts,0.0,0.0,10.0,-,-,11484.6,78663,0.841,4.6,812cfb0
+mlp_engine.54,mlp_engine,route,-29.5,-618.8,-5.3,1,0,11783.1,81556,0.844,4.5,812cfb0
+mlp_engine.55,mlp_engine,eco,0.0,0.0,10.2,-,0,12035.2,85095,0.846,4.5,812cfb0
+mlp_engine.56,mlp_engine,final,0.0,0.0,10.2,1,0,12035.2,85095,0.846,4.5,812cfb0

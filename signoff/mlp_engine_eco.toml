@@ -78,3 +78,11 @@ reason = "synthesis maps the synchronizer's scan bypass (scan_mode ? rst_n : sec
 figure = "die_area_um2"
 min = 100430
 max = 100450
+
+# The top's own layout is the signed-off top's: the change reaches the
+# slices alone, so the top's ports, pins, outline, clock tree, placement
+# and logic must equal the frozen top's final layout.
+[frozen]
+start = "build/mlp_engine/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "the saturation change is made inside the slices; the top keeps the signed-off top's final layout"

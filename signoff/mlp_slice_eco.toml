@@ -74,89 +74,87 @@ start = "build/mlp_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 except = [
   "g_lane[*].u_store.u_sram.u_macro",
-  "g_lane[0].u_store._1622_", "hold3591", "hold3204", "hold3203", "g_lane[0].u_store._1623_",
-  "hold3480", "hold3479", "hold3478", "g_lane[0].u_store._1624_", "hold3590",
-  "hold3208", "hold3207", "g_lane[0].u_store._1625_", "hold3501", "hold3500",
-  "hold3499", "g_lane[0].u_store._1626_", "hold3492", "hold3491", "hold3490",
-  "g_lane[0].u_store._1627_", "hold3483", "hold3482", "hold3481", "g_lane[0].u_store._1628_",
-  "hold3486", "hold3485", "hold3484", "g_lane[0].u_store._1629_", "hold3575",
-  "hold3574", "g_lane[0].u_store._1630_", "hold3529", "hold3528", "g_lane[0].u_store._1631_",
-  "hold3547", "hold3546", "g_lane[0].u_store._1632_", "hold3537", "hold3536",
-  "g_lane[0].u_store._1633_", "hold3513", "hold3512", "g_lane[0].u_store._1634_", "hold3515",
-  "hold3514", "g_lane[0].u_store._1635_", "hold3527", "hold3526", "g_lane[0].u_store._1636_",
-  "hold3523", "hold3522", "g_lane[0].u_store._1637_", "hold3555", "hold3554",
-  "g_lane[0].u_store._1638_", "hold3545", "hold3544", "g_lane[0].u_store._1639_", "hold3581",
-  "hold3580", "g_lane[0].u_store._1640_", "hold7998", "hold3198", "hold3197",
-  "g_lane[0].u_store._1641_", "hold3543", "hold3542", "g_lane[0].u_store._1642_", "hold3557",
-  "hold3556", "g_lane[0].u_store._1643_", "hold3565", "hold3564", "g_lane[0].u_store._1644_",
-  "hold3573", "hold3572", "g_lane[0].u_store._1645_", "hold3587", "hold3586",
-  "g_lane[0].u_store._1646_", "hold3569", "hold3568", "g_lane[0].u_store._1647_", "hold3505",
-  "hold3504", "g_lane[0].u_store._1648_", "hold3511", "hold3510", "g_lane[0].u_store._1649_",
-  "hold3503", "hold3502", "g_lane[0].u_store._1650_", "hold3589", "hold3210",
-  "hold3209", "g_lane[0].u_store._1651_", "hold3705", "hold3704", "g_lane[0].u_store._1652_",
-  "hold3408", "hold3407", "g_lane[0].u_store._1653_", "hold7995", "hold3202",
-  "hold3201", "g_lane[1].u_store._1613_", "hold3468", "hold3467", "hold3466",
-  "g_lane[1].u_store._1614_", "hold3465", "hold3464", "hold3463", "g_lane[1].u_store._1615_",
-  "hold3614", "hold3613", "hold3612", "g_lane[1].u_store._1616_", "hold3599",
-  "hold3598", "hold3597", "g_lane[1].u_store._1617_", "hold3602", "hold3601",
-  "hold3600", "g_lane[1].u_store._1618_", "hold3605", "hold3604", "hold3603",
-  "g_lane[1].u_store._1619_", "hold3608", "hold3607", "hold3606", "g_lane[1].u_store._1620_",
-  "hold3611", "hold3610", "hold3609", "g_lane[1].u_store._1621_", "hold3462",
-  "hold3461", "hold3460", "g_lane[1].u_store._1622_", "hold3651", "hold3650",
-  "g_lane[1].u_store._1623_", "hold3625", "hold3624", "g_lane[1].u_store._1624_", "hold3629",
-  "hold3628", "g_lane[1].u_store._1625_", "hold3627", "hold3626", "g_lane[1].u_store._1626_",
-  "hold3631", "hold3630", "g_lane[1].u_store._1627_", "hold3639", "hold3638",
-  "g_lane[1].u_store._1628_", "hold3653", "hold3652", "g_lane[1].u_store._1629_", "hold3633",
-  "hold3632", "g_lane[1].u_store._1630_", "hold3643", "hold3642", "g_lane[1].u_store._1631_",
-  "hold3655", "hold3654", "g_lane[1].u_store._1632_", "hold3641", "hold3640",
-  "g_lane[1].u_store._1633_", "hold3647", "hold3646", "g_lane[1].u_store._1634_", "hold3659",
-  "hold3658", "g_lane[1].u_store._1635_", "hold3424", "hold3423", "g_lane[1].u_store._1636_",
-  "hold3665", "hold3664", "g_lane[1].u_store._1637_", "hold3645", "hold3644",
-  "g_lane[1].u_store._1638_", "hold3657", "hold3656", "g_lane[1].u_store._1639_", "hold3685",
-  "hold3684", "g_lane[1].u_store._1640_", "hold3637", "hold3636", "g_lane[1].u_store._1641_",
-  "hold3661", "hold3660", "g_lane[1].u_store._1642_", "hold3635", "hold3634",
-  "g_lane[1].u_store._1643_", "hold3649", "hold3648", "g_lane[1].u_store._1644_", "hold3663",
-  "hold3662", "g_lane[2].u_store._1636_", "hold3620", "hold3619", "hold3618",
-  "g_lane[2].u_store._1637_", "hold3617", "hold3616", "hold3615", "g_lane[2].u_store._1638_",
-  "hold3471", "hold3470", "hold3469", "g_lane[2].u_store._1639_", "hold3667",
-  "hold3666", "g_lane[2].u_store._1640_", "hold3623", "hold3622", "hold3621",
-  "g_lane[2].u_store._1641_", "hold3474", "hold3473", "hold3472", "g_lane[2].u_store._1642_",
-  "hold3675", "hold3674", "g_lane[2].u_store._1643_", "hold3681", "hold3680",
-  "g_lane[2].u_store._1644_", "hold3695", "hold3694", "g_lane[2].u_store._1645_", "hold3683",
-  "hold3682", "g_lane[2].u_store._1646_", "hold3693", "hold3692", "g_lane[2].u_store._1647_",
-  "hold3422", "hold3421", "g_lane[2].u_store._1648_", "hold3691", "hold3690",
-  "g_lane[2].u_store._1649_", "hold8000", "hold3673", "hold3672", "g_lane[2].u_store._1650_",
-  "hold3703", "hold3702", "g_lane[2].u_store._1651_", "hold3707", "hold3706",
-  "g_lane[2].u_store._1652_", "hold3689", "hold3688", "g_lane[2].u_store._1653_", "hold3418",
-  "hold3417", "g_lane[2].u_store._1654_", "hold3671", "hold3670", "g_lane[2].u_store._1655_",
-  "hold3687", "hold3686", "g_lane[2].u_store._1656_", "hold3677", "hold3676",
-  "g_lane[2].u_store._1657_", "hold3426", "hold3425", "g_lane[2].u_store._1658_", "hold3701",
-  "hold3700", "g_lane[2].u_store._1659_", "hold3699", "hold3698", "g_lane[2].u_store._1660_",
-  "hold3412", "hold3411", "g_lane[2].u_store._1661_", "hold3416", "hold3415",
-  "g_lane[2].u_store._1662_", "hold3679", "hold3678", "g_lane[2].u_store._1663_", "hold3414",
-  "hold3413", "g_lane[2].u_store._1664_", "hold3420", "hold3419", "g_lane[2].u_store._1665_",
-  "hold3410", "hold3409", "g_lane[2].u_store._1666_", "hold3697", "hold3696",
-  "g_lane[2].u_store._1667_", "hold7999", "hold3669", "hold3668", "g_lane[3].u_store._1631_",
-  "hold3406", "hold3405", "g_lane[3].u_store._1632_", "hold3592", "hold3200",
-  "hold3199", "g_lane[3].u_store._1633_", "hold3594", "hold3212", "hold3211",
-  "g_lane[3].u_store._1634_", "hold3593", "hold3206", "hold3205", "g_lane[3].u_store._1635_",
-  "hold3489", "hold3488", "hold3487", "g_lane[3].u_store._1636_", "hold3477",
-  "hold3476", "hold3475", "g_lane[3].u_store._1637_", "hold3495", "hold3494",
-  "hold3493", "g_lane[3].u_store._1638_", "hold3588", "hold3196", "hold3195",
-  "g_lane[3].u_store._1639_", "hold3567", "hold3566", "g_lane[3].u_store._1640_", "hold3571",
-  "hold3570", "g_lane[3].u_store._1641_", "hold3535", "hold3534", "g_lane[3].u_store._1642_",
-  "hold3498", "hold3497", "hold3496", "g_lane[3].u_store._1643_", "hold3507",
-  "hold3506", "g_lane[3].u_store._1644_", "hold3541", "hold3540", "g_lane[3].u_store._1645_",
-  "hold3517", "hold3516", "g_lane[3].u_store._1646_", "hold3553", "hold3552",
-  "g_lane[3].u_store._1647_", "hold3509", "hold3508", "g_lane[3].u_store._1648_", "hold3533",
-  "hold3532", "g_lane[3].u_store._1649_", "hold3519", "hold3518", "g_lane[3].u_store._1650_",
-  "hold3531", "hold3530", "g_lane[3].u_store._1651_", "hold3551", "hold3550",
-  "g_lane[3].u_store._1652_", "hold3563", "hold3562", "g_lane[3].u_store._1653_", "hold3559",
-  "hold3558", "g_lane[3].u_store._1654_", "hold3561", "hold3560", "g_lane[3].u_store._1655_",
-  "hold3549", "hold3548", "g_lane[3].u_store._1656_", "hold3539", "hold3538",
-  "g_lane[3].u_store._1657_", "hold3521", "hold3520", "g_lane[3].u_store._1658_", "hold3709",
-  "hold3708", "g_lane[3].u_store._1659_", "hold3577", "hold3576", "g_lane[3].u_store._1660_",
-  "hold3711", "hold3710", "g_lane[3].u_store._1661_", "hold3431", "hold3430",
-  "g_lane[3].u_store._1662_", "hold3525", "hold3524"
+  "g_lane[0].u_store._1622_", "hold3907", "hold3204", "hold3203", "g_lane[0].u_store._1623_",
+  "hold3814", "hold3813", "hold3812", "g_lane[0].u_store._1624_", "hold3906",
+  "hold3208", "hold3207", "g_lane[0].u_store._1625_", "hold3823", "hold3822",
+  "hold3821", "g_lane[0].u_store._1626_", "hold3811", "hold3810", "hold3809",
+  "g_lane[0].u_store._1627_", "hold3817", "hold3816", "hold3815", "g_lane[0].u_store._1628_",
+  "hold3820", "hold3819", "hold3818", "g_lane[0].u_store._1629_", "hold3853",
+  "hold3852", "g_lane[0].u_store._1630_", "hold3835", "hold3834", "g_lane[0].u_store._1631_",
+  "hold3841", "hold3840", "g_lane[0].u_store._1632_", "hold3833", "hold3832",
+  "g_lane[0].u_store._1633_", "hold3768", "hold3767", "g_lane[0].u_store._1634_", "hold3762",
+  "hold3761", "g_lane[0].u_store._1635_", "hold3829", "hold3828", "g_lane[0].u_store._1636_",
+  "hold3827", "hold3826", "g_lane[0].u_store._1637_", "hold3845", "hold3844",
+  "g_lane[0].u_store._1638_", "hold3839", "hold3838", "g_lane[0].u_store._1639_", "hold3885",
+  "hold3884", "g_lane[0].u_store._1640_", "hold3198", "hold3197", "g_lane[0].u_store._1641_",
+  "hold3837", "hold3836", "g_lane[0].u_store._1642_", "hold3847", "hold3846",
+  "g_lane[0].u_store._1643_", "hold3859", "hold3858", "g_lane[0].u_store._1644_", "hold3851",
+  "hold3850", "g_lane[0].u_store._1645_", "hold3899", "hold3898", "g_lane[0].u_store._1646_",
+  "hold3849", "hold3848", "g_lane[0].u_store._1647_", "hold3742", "hold3741",
+  "g_lane[0].u_store._1648_", "hold3831", "hold3830", "g_lane[0].u_store._1649_", "hold3719",
+  "hold3718", "g_lane[0].u_store._1650_", "hold3210", "hold3209", "g_lane[0].u_store._1651_",
+  "hold3961", "hold3960", "g_lane[0].u_store._1652_", "hold3725", "hold3724",
+  "g_lane[0].u_store._1653_", "hold3202", "hold3201", "g_lane[1].u_store._1613_", "hold3808",
+  "hold3807", "hold3806", "g_lane[1].u_store._1614_", "hold3802", "hold3801",
+  "hold3800", "g_lane[1].u_store._1615_", "hold3796", "hold3795", "hold3794",
+  "g_lane[1].u_store._1616_", "hold3915", "hold3914", "hold3913", "g_lane[1].u_store._1617_",
+  "hold3787", "hold3786", "hold3785", "g_lane[1].u_store._1618_", "hold3784",
+  "hold3783", "hold3782", "g_lane[1].u_store._1619_", "hold3921", "hold3920",
+  "hold3919", "g_lane[1].u_store._1620_", "hold3790", "hold3789", "hold3788",
+  "g_lane[1].u_store._1621_", "hold3805", "hold3804", "hold3803", "g_lane[1].u_store._1622_",
+  "hold3955", "hold3954", "g_lane[1].u_store._1623_", "hold3923", "hold3922",
+  "g_lane[1].u_store._1624_", "hold3918", "hold3917", "hold3916", "g_lane[1].u_store._1625_",
+  "hold3929", "hold3928", "g_lane[1].u_store._1626_", "hold3933", "hold3932",
+  "g_lane[1].u_store._1627_", "hold3939", "hold3938", "g_lane[1].u_store._1628_", "hold3941",
+  "hold3940", "g_lane[1].u_store._1629_", "hold3935", "hold3934", "g_lane[1].u_store._1630_",
+  "hold3943", "hold3942", "g_lane[1].u_store._1631_", "hold3947", "hold3946",
+  "g_lane[1].u_store._1632_", "hold3931", "hold3930", "g_lane[1].u_store._1633_", "hold3949",
+  "hold3948", "g_lane[1].u_store._1634_", "hold3951", "hold3950", "g_lane[1].u_store._1635_",
+  "hold3985", "hold3984", "g_lane[1].u_store._1636_", "hold3957", "hold3956",
+  "g_lane[1].u_store._1637_", "hold3945", "hold3944", "g_lane[1].u_store._1638_", "hold3729",
+  "hold3728", "g_lane[1].u_store._1639_", "hold3744", "hold3743", "g_lane[1].u_store._1640_",
+  "hold3925", "hold3924", "g_lane[1].u_store._1641_", "hold3953", "hold3952",
+  "g_lane[1].u_store._1642_", "hold3927", "hold3926", "g_lane[1].u_store._1643_", "hold3937",
+  "hold3936", "g_lane[1].u_store._1644_", "hold3715", "hold3714", "g_lane[2].u_store._1636_",
+  "hold3793", "hold3792", "hold3791", "g_lane[2].u_store._1637_", "hold3717",
+  "hold3716", "g_lane[2].u_store._1638_", "hold3799", "hold3798", "hold3797",
+  "g_lane[2].u_store._1639_", "hold3746", "hold3745", "g_lane[2].u_store._1640_", "hold3758",
+  "hold3757", "g_lane[2].u_store._1641_", "hold3997", "hold3996", "g_lane[2].u_store._1642_",
+  "hold3756", "hold3755", "g_lane[2].u_store._1643_", "hold3736", "hold3735",
+  "g_lane[2].u_store._1644_", "hold3963", "hold3962", "g_lane[2].u_store._1645_", "hold3740",
+  "hold3739", "g_lane[2].u_store._1646_", "hold3772", "hold3771", "g_lane[2].u_store._1647_",
+  "hold3977", "hold3976", "g_lane[2].u_store._1648_", "hold3760", "hold3759",
+  "g_lane[2].u_store._1649_", "hold3738", "hold3737", "g_lane[2].u_store._1650_", "hold3989",
+  "hold3988", "g_lane[2].u_store._1651_", "hold3995", "hold3994", "g_lane[2].u_store._1652_",
+  "hold3752", "hold3751", "g_lane[2].u_store._1653_", "hold3987", "hold3986",
+  "g_lane[2].u_store._1654_", "hold3959", "hold3958", "g_lane[2].u_store._1655_", "hold3770",
+  "hold3769", "g_lane[2].u_store._1656_", "hold3723", "hold3722", "g_lane[2].u_store._1657_",
+  "hold3969", "hold3968", "g_lane[2].u_store._1658_", "hold3981", "hold3980",
+  "g_lane[2].u_store._1659_", "hold3993", "hold3992", "g_lane[2].u_store._1660_", "hold3967",
+  "hold3966", "g_lane[2].u_store._1661_", "hold3971", "hold3970", "g_lane[2].u_store._1662_",
+  "hold3731", "hold3730", "g_lane[2].u_store._1663_", "hold3975", "hold3974",
+  "g_lane[2].u_store._1664_", "hold3973", "hold3972", "g_lane[2].u_store._1665_", "hold3965",
+  "hold3964", "g_lane[2].u_store._1666_", "hold3979", "hold3978", "g_lane[2].u_store._1667_",
+  "hold3727", "hold3726", "g_lane[3].u_store._1631_", "hold3766", "hold3765",
+  "g_lane[3].u_store._1632_", "hold3911", "hold3200", "hold3199", "g_lane[3].u_store._1633_",
+  "hold3212", "hold3211", "g_lane[3].u_store._1634_", "hold3912", "hold3206",
+  "hold3205", "g_lane[3].u_store._1635_", "hold3721", "hold3720", "g_lane[3].u_store._1636_",
+  "hold3825", "hold3824", "g_lane[3].u_store._1637_", "hold3750", "hold3749",
+  "g_lane[3].u_store._1638_", "hold3908", "hold3196", "hold3195", "g_lane[3].u_store._1639_",
+  "hold3893", "hold3892", "g_lane[3].u_store._1640_", "hold3895", "hold3894",
+  "g_lane[3].u_store._1641_", "hold3875", "hold3874", "g_lane[3].u_store._1642_", "hold3754",
+  "hold3753", "g_lane[3].u_store._1643_", "hold3855", "hold3854", "g_lane[3].u_store._1644_",
+  "hold3877", "hold3876", "g_lane[3].u_store._1645_", "hold3865", "hold3864",
+  "g_lane[3].u_store._1646_", "hold3887", "hold3886", "g_lane[3].u_store._1647_", "hold3861",
+  "hold3860", "g_lane[3].u_store._1648_", "hold3871", "hold3870", "g_lane[3].u_store._1649_",
+  "hold3867", "hold3866", "g_lane[3].u_store._1650_", "hold3873", "hold3872",
+  "g_lane[3].u_store._1651_", "hold3883", "hold3882", "g_lane[3].u_store._1652_", "hold3891",
+  "hold3890", "g_lane[3].u_store._1653_", "hold3879", "hold3878", "g_lane[3].u_store._1654_",
+  "hold3881", "hold3880", "g_lane[3].u_store._1655_", "hold3869", "hold3868",
+  "g_lane[3].u_store._1656_", "hold3863", "hold3862", "g_lane[3].u_store._1657_", "hold3857",
+  "hold3856", "g_lane[3].u_store._1658_", "hold3983", "hold3982", "g_lane[3].u_store._1659_",
+  "hold3889", "hold3888", "g_lane[3].u_store._1660_", "hold3999", "hold3998",
+  "g_lane[3].u_store._1661_", "hold3843", "hold3842", "g_lane[3].u_store._1662_", "hold3903",
+  "hold3902",
 ]
 reason = "the partial-sum saturation change rewires each store's write data from new cones and sweeps the old ones; every other cell, the pins, the outline and the clock tree stay as signed off"
