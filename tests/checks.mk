@@ -38,9 +38,10 @@ lanes:
 
 # Run each check on a spoiled input
 # The slice netlist gets one gate changed and one flop of chain 0 left
-# out, and a copy of the RTL resets reg_ack to x. Each check must fail for
-# the planted reason, which means something only where the same check
-# passes on the real input.
+# out, a spare flop of the final netlist is renamed so that it is neither
+# a spare nor on a chain, and a copy of the RTL resets reg_ack to x. Each
+# check must fail for the planted reason, which means something only
+# where the same check passes on the real input.
 fault-checks:
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/cases/make_faults.py gate $(SLICE_DIR)/place.v $(FAULTS_DIR)/slice_gate.v
@@ -51,6 +52,9 @@ fault-checks:
 	grep -q 'FAIL, not equivalent' $(FAULTS_DIR)/equivalence.log || { echo "fault-checks: equivalence missed the changed gate"; status=1; }; \
 	CHECKS_DIR=$(FAULTS_DIR) tools/scan_shift.sh mlp_slice $(FAULTS_DIR)/slice_chain.v | tee $(FAULTS_DIR)/scan_shift.log; \
 	grep -q 'chain 0: FAIL' $(FAULTS_DIR)/scan_shift.log || { echo "fault-checks: scan-shift missed the skipped flop"; status=1; }; \
+	sed '0,/DFFHQNx1_ASAP7_75t_L spare_/s//DFFHQNx1_ASAP7_75t_L stray_/' $(SLICE_DIR)/final.v > $(FAULTS_DIR)/slice_stray.v; \
+	CHECKS_DIR=$(FAULTS_DIR) tools/scan_shift.sh mlp_slice $(FAULTS_DIR)/slice_stray.v 2>&1 | tee $(FAULTS_DIR)/scan_stray.log; \
+	grep -q 'flops on no chain that are neither spares nor excluded' $(FAULTS_DIR)/scan_stray.log || { echo "fault-checks: scan-shift missed the flop off the chains"; status=1; }; \
 	CHECKS_DIR=$(FAULTS_DIR) tools/reset_xcheck.sh $(FAULTS_DIR)/rtl | tee $(FAULTS_DIR)/reset_xcheck.log; \
 	grep -q 'reg_ack is unknown' $(FAULTS_DIR)/reset_xcheck.log || { echo "fault-checks: reset-xcheck missed the unknown reg_ack"; status=1; }; \
 	[ $$status -eq 0 ] && echo "fault-checks: each check failed on its spoiled input"; \
