@@ -741,6 +741,192 @@ slice's cells and macros fill to 66% at synthesis, and the die of
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and the sign-off's coverage check runs in CI.
 
+Spare cells
+-----------
+
+Both levels carry spare gates and flops, so that a function fix found
+after the base layers are fixed can be made by a change of metal and vias
+alone. The plan is the table flow/spares/plan.tsv, which the layout's
+spare stage builds from and the flow checks hold the layout to.
+
+Mix of a cluster
+~~~~~~~~~~~~~~~~
+
+A cluster holds 14 spares and 2 tie cells, all LVT cells that the flow
+already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+     - use in a fix
+   * - ``inv``
+     - INVx1
+     - 2
+     - inversions, the select of the multiplexer
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - any two-input function with the inverters
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - a gated term, an enable or a clear in one level
+   * - ``xor2``
+     - XOR2x2
+     - 2
+     - compares, parity, a conditional inversion
+   * - ``mux``
+     - AO22x1
+     - 1
+     - a two-input multiplexer with one inverter for the select
+   * - ``buf``
+     - BUFx4
+     - 1
+     - a wire to a slice pin or a port; BUFx4 is the driver that the
+       slice's port budgets assume
+   * - ``flop``
+     - DFFHQNx1
+     - 2
+     - a registered result or a one-cycle delay
+   * - ``tie``
+     - TIELOx1
+     - 2
+     - hold the spares' inputs
+
+One cluster builds a two-bit compare with a registered result on its own:
+the two XOR2 take the bit pairs, a NOR2 joins them, and a flop registers
+the result (its QN output gives the inverted sense, which one INV turns
+back).
+
+Reach and placement
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix adds a wire from the logic to the spare and one back, with
+no buffer on them. The estimate is the one of the slice budgets: of the
+680 ps, 300 ps serve a register, a wire and the skew between trees. At SS
+a flop gives its output in about 70 ps and needs about 25 ps of setup,
+the trees allow 30 ps of skew, and two spare gates in a row take about
+60 ps, which leaves about 115 ps for the two wires. A NAND2x1 at SS slows
+by 5.1 ps per fF of load (its Liberty table from 11.5 to 23 fF), and the
+signal wire is estimated at 0.173 fF and 32.3 ohm a micron. A wire of L um
+so takes 0.88 L + 0.0028 L\ :sup:`2` ps, and two of them fit in 115 ps up
+to L = 55 um. So every placed cell of a level must lie within 55 um
+(Manhattan) of a cluster: the plan's reach.
+
+Clusters stand by the data flow. Each region is found by query from the
+placed cells of its unit, by name, and its clusters are spread by cutting
+the region's cells in halves across their longer spread until there is one
+part a cluster; a cluster stands at the median of its part, so it sits
+where the unit's logic is densest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - clusters
+     - cells found by
+   * - slice
+     - each partial-sum store's read-add-write path (``store0`` to
+       ``store3``)
+     - 6 each
+     - ``g_lane[n].u_store.``
+   * - slice
+     - the epilogue
+     - 8
+     - ``u_epilogue.``
+   * - slice
+     - each dot lane outside its store (``lane0`` to ``lane3``)
+     - 4 each
+     - ``g_lane[n].`` but its store
+   * - top
+     - the register block, the chunk scoreboard, the requantizer
+     - 6 each
+     - ``u_register_file.``, ``u_scoreboard.``, ``u_requantizer.``
+   * - top
+     - the sequencer: the stream, token and reset sequencing registers of
+       the engine itself
+     - 3
+     - registers with no unit in their name
+   * - top
+     - the weight ingress, the activation buffer, the h buffer, the
+       broadcast, the collector
+     - 4, 4, 3, 3, 6
+     - their unit names
+   * - top
+     - cover
+     - 12
+     - each on the placed cell farthest from every cluster before it
+
+The store regions have the densest clusters: each store's 1,500 or so
+cells hold six, one for every 250 cells, against one for every 2,900
+cells in a lane. The cover region exists because the top's port buffers
+at the north and south edges lie up to 145 um from the unit regions'
+clusters; its twelve clusters bring every top cell within 49.1 um. In the
+slice every cell lies within 33.4 um of a cluster.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare and tie cells
+     - share of synthesized cells
+     - area
+   * - slice
+     - 48
+     - 768
+     - 1.28% of 59,880
+     - 91.0 um\ :sup:`2`
+   * - top
+     - 53
+     - 848
+     - 1.82% of 46,645
+     - 100.5 um\ :sup:`2`
+
+The outlines, pins, macros, grid and channels are those of release 1.0,
+and the die-area goals are unchanged. The slice's utilization at the
+spare stage is 67.8% with the spares and 67.2% without them, as the
+floorplan check counts it (``mlp_slice.16``).
+
+How a spare is held
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input but a flop's clock is tied low through one of its
+cluster's two tie cells, which share the inputs in turn; every spare
+output is left open. The gates and tie cells are dont_touch, with their
+tie nets, and every spare is FIXED, so that no later repair sizes,
+buffers or moves them. The flops are not dont_touch: the clock tree
+builder stops on a dont_touch sink. Their clock pins are joined to the
+clock net before the tree is built, so the tree takes them in as sinks
+and balances them; a fix that needs a register then finds one already
+clocked, with no clock wire to draw in metal and no skew to work out. A
+tied clock pin would save those sinks' share of the tree, but a
+metal-only change would then have to reach the tree's leaves.
+
+Spare flops are not on a scan chain: the chains are stitched in the
+placement stage, before the spare stage adds them, and they have no scan
+input. The scan shift check counts every flop of the final netlist: each
+one is on a chain, a spare, or one that the level's setup keeps off the
+chains (the top's reset synchronizer). The chain lengths are those of
+release 1.0.
+
+Names and list
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_REGION_cNN_TYPE_K`` (for example
+``spare_store0_c03_nand2_1``), its tie nets ``spare_REGION_cNN_tied_K``.
+The spare stage writes the list of spares with their type, cell, region
+and cluster beside the layout (spares.tsv), and flow/lib/spares.tcl has
+``spare_nearest TYPE X Y``, which gives the nearest spare of a type whose
+output is still open: the query that a metal-only change starts from.
+
 Release 1.0
 -----------
 
