@@ -229,13 +229,24 @@ runs/mlp_engine_routed.png: $(ENGINE_DIR)/final.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(ENGINE_DIR)/final.def PICTURE_FILE=$@ PICTURE_LEFS=$(SLICE_DIR)/views/mlp_slice.lef PICTURE_LAYERS='M7' \
 	  PICTURE_GROUPS='u_weight_ingress.* u_activation_* u_h_buffer.* u_requantizer.* u_psum_collector.* u_scoreboard.*' $(PICTURE) > $(ENGINE_DIR)/logs/picture_routed.log 2>&1
 
+# The spare clusters, in the first highlight colour, over the final layouts
+runs/mlp_slice_spares.png: PICTURE_WIDTH = 540
+runs/mlp_slice_spares.png: $(SLICE_DIR)/final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(SLICE_DIR)/final.def PICTURE_FILE=$@ PICTURE_LEFS= \
+	  PICTURE_GROUPS='spare_*' $(PICTURE) > $(SLICE_DIR)/logs/picture_spares.log 2>&1
+
+runs/mlp_engine_spares.png: $(ENGINE_DIR)/final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(ENGINE_DIR)/final.def PICTURE_FILE=$@ PICTURE_LEFS=$(SLICE_DIR)/views/mlp_slice.lef \
+	  PICTURE_GROUPS='spare_*' $(PICTURE) > $(ENGINE_DIR)/logs/picture_spares.log 2>&1
+
 # The global route's crowded gcell edges before the hold repair
 CONGESTION_LEFS = $(SLICE_DIR)/views/mlp_slice.lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 runs/mlp_engine_congestion.png: $(ENGINE_DIR)/route.odb flow/lib/congestion_map.py
 	python3 flow/lib/congestion_map.py --def $(ENGINE_DIR)/cts.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
 	  --report $(ENGINE_DIR)/reports/congestion_first.rpt --out $@
 
-pictures: runs/mlp_slice_place.png runs/mlp_engine_place.png runs/mlp_engine_routed.png runs/mlp_engine_congestion.png
+pictures: runs/mlp_slice_place.png runs/mlp_engine_place.png runs/mlp_engine_routed.png runs/mlp_engine_congestion.png \
+  runs/mlp_slice_spares.png runs/mlp_engine_spares.png
 
 # Run table
 # STAGE names the stage whose figures go into runs/runs.csv.
