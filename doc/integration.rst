@@ -8,8 +8,11 @@ its ports and test it, and how to build its views. The ports and
 registers are described in the Grimstad-MLP interface, and the floorplan
 and clocking in the Grimstad-MLP engine specification.
 
-Every figure below comes from the final layouts ``mlp_slice.15`` and
-``mlp_engine.51`` and names the run that measured it. The slice is signed
+Every figure below comes from the final layouts of release 1.0,
+``mlp_slice.15`` and ``mlp_engine.51``, and names the run that measured
+it, but for those of the section Spare cells, which come from the
+layouts of release 1.1 with spares, ``mlp_slice.18`` and
+``mlp_engine.56``. The slice is signed
 off by its fifth whole run, which ended SIGNOFF PASS (Whole sign-off runs,
 Slice, fifth whole run). The top is signed off too. Its first whole
 sign-off on ``mlp_engine.51`` met setup (+8.6 ps), hold (+5.2 ps),
@@ -432,6 +435,43 @@ changed configurations passed their whole sign-off in ``make signoff`` at
 8e86be3, and the changed top's flat timing gave the frozen design's
 figures (setup +4.4 ps, hold +6.9 ps). Hand off these views for a chip
 that takes the saturating stores.
+
+Spare cells
+-----------
+
+From release 1.1 on, both levels carry spare cells for a later
+metal-only change (see the specification, Spare cells). Each cluster
+holds two INVx1, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, two
+XOR2x2, an AO22x1 (a multiplexer with one inverter), a BUFx4 and two
+DFFHQNx1, with two TIELOx1 that hold every spare input low. Each slice
+has 48 clusters (768 cells): six beside each partial-sum store's
+read-add-write path, eight in the epilogue and four in each dot lane.
+The top has 53 (848 cells): six each beside the register block, the chunk
+scoreboard and the requantizer, three beside the sequencing registers,
+20 over the other units, and 12 that cover the port buffers at the die's
+edges. Every cell of the slice lies within 33.4 um of a cluster, and every
+cell of the top within 49.1 um (the spare stages of ``mlp_slice.16`` and
+``mlp_engine.52``); the plan's reach is 55 um.
+
+The spares are FIXED and dont_touch, their outputs open. The spare flops
+are sinks of the clock tree, already clocked, and on no scan chain; the
+scan chains and their lengths are unchanged. A metal-only change is
+expected to:
+
+* find the nearest free spare of each type by ``spare_nearest TYPE X Y``
+  in flow/lib/spares.tcl (or by the list spares.tsv that the spare stage
+  writes), where X Y is where the fix is needed;
+* take its inputs off the cluster's tie net and its output onto the
+  fix's nets, in the routed database, with no cell added, moved or
+  resized, and route only the changed nets;
+* hold the base layers with the sign-off's ``[frozen]`` table
+  (``keep = ["base_layers", ...]``) against the released layout, and take
+  the changed cells' names into its except list.
+
+A fix that must reach a register pays for two unbuffered wires: the
+reach was derived so that two 55 um wires and two spare gates fit the
+share of the cycle that the slice budgets give a register, a wire and the
+skew.
 
 Open items
 ----------
