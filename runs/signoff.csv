@@ -28,28 +28,28 @@ mlp_engine_eco,synth_cells,46645
 mlp_engine_eco,timed_endpoints,71073
 mlp_engine_eco,wire_length_um,1.28745e+06
 mlp_slice,bench_shard_cycles,21504
-mlp_slice,cell_area_um2,10021.2
+mlp_slice,cell_area_um2,10121.6
 mlp_slice,core_area_um2,15814.3
 mlp_slice,die_area_um2,15855.6
 mlp_slice,excepted_endpoints,0
 mlp_slice,exceptions,4
-mlp_slice,hold_slack_ns,0.009003
+mlp_slice,hold_slack_ns,0.008249
 mlp_slice,period_ns,0.68
-mlp_slice,power_mw,101.478
-mlp_slice,setup_slack_ns,0.019068
+mlp_slice,power_mw,101.566
+mlp_slice,setup_slack_ns,0.016443
 mlp_slice,synth_cells,59880
 mlp_slice,timed_endpoints,46978
-mlp_slice,wire_length_um,285935
+mlp_slice,wire_length_um,284641
 mlp_slice_eco,bench_shard_cycles,21504
-mlp_slice_eco,cell_area_um2,10027.6
+mlp_slice_eco,cell_area_um2,10127.2
 mlp_slice_eco,core_area_um2,15814.3
 mlp_slice_eco,die_area_um2,15855.6
 mlp_slice_eco,excepted_endpoints,0
 mlp_slice_eco,exceptions,4
-mlp_slice_eco,hold_slack_ns,0.008955
+mlp_slice_eco,hold_slack_ns,0.008249
 mlp_slice_eco,period_ns,0.68
-mlp_slice_eco,power_mw,101.484
-mlp_slice_eco,setup_slack_ns,0.019068
+mlp_slice_eco,power_mw,101.57
+mlp_slice_eco,setup_slack_ns,0.016444
 mlp_slice_eco,synth_cells,59847
 mlp_slice_eco,timed_endpoints,46978
-mlp_slice_eco,wire_length_um,286448
+mlp_slice_eco,wire_length_um,285152
