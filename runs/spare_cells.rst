@@ -1,0 +1,249 @@
+Spare cells, release 1.1
+========================
+
+This record follows the spare cells from the plan (see the specification,
+Spare cells) through both levels' layouts to their sign-off. The layouts
+with spares are ``mlp_slice.16`` to ``mlp_slice.18`` and ``mlp_engine.52``
+to ``mlp_engine.56`` in runs/runs.csv, built at 812cfb0 (flow inputs)
+with eight threads. Release 1.0's layouts, ``mlp_slice.15`` and
+``mlp_engine.51``, were rebuilt from 8e86be3's inputs on the same
+machine before the change and give the "before" columns below.
+
+Plan against placement
+----------------------
+
+The spare stage of each level built every cluster of the plan, and the
+spare check (flow/checks/spares.py, run by the floorplan check on the
+spare stage's layout and by the flow gate on every later stage) found
+each cluster complete, placed and fixed, every spare input on its
+cluster's tie nets, every flop's clock on the clock net and every spare
+output open.
+
+.. list-table:: Clusters by region (cells = clusters x 16)
+   :header-rows: 1
+
+   * - level
+     - region
+     - planned
+     - placed
+   * - slice
+     - store0, store1, store2, store3
+     - 6 each
+     - 6 each (96 cells each)
+   * - slice
+     - epilogue
+     - 8
+     - 8 (128 cells)
+   * - slice
+     - lane0, lane1, lane2, lane3
+     - 4 each
+     - 4 each (64 cells each)
+   * - top
+     - regs, scoreboard, requant
+     - 6 each
+     - 6 each (96 cells each)
+   * - top
+     - sequencer
+     - 3
+     - 3 (48 cells)
+   * - top
+     - ingress, actbuf, hbuf, bcast, collect
+     - 4, 4, 3, 3, 6
+     - 4, 4, 3, 3, 6
+   * - top
+     - cover
+     - 12
+     - 12 (192 cells)
+
+.. list-table:: Cells by type, each level
+   :header-rows: 1
+
+   * - level
+     - inv
+     - nand2
+     - nor2
+     - aoi21
+     - oai21
+     - xor2
+     - mux
+     - buf
+     - flop
+     - tie
+     - all
+   * - slice (48 clusters)
+     - 96
+     - 96
+     - 96
+     - 48
+     - 48
+     - 96
+     - 48
+     - 48
+     - 96
+     - 96
+     - 768
+   * - top (53 clusters)
+     - 106
+     - 106
+     - 106
+     - 53
+     - 53
+     - 106
+     - 53
+     - 53
+     - 106
+     - 106
+     - 848
+
+The slice's spares take 91.0 um2 (1.28% of its 59,880 synthesized cells)
+and the top's 100.5 um2 (1.82% of 46,645). The slice's utilization at
+the spare stage is 67.8% with the spares and 67.2% without, by the
+floorplan check; the top's spine holds 54.4% of its rows, against 54.0%
+in release 1.0 (limit 65%). Every slice cell lies within 33.4 um of a
+cluster and every top cell within 49.1 um; the reach is 55 um.
+
+The slice and the top with their clusters marked (``make pictures``):
+
+.. image:: mlp_slice_spares.png
+   :width: 400
+
+.. image:: mlp_engine_spares.png
+   :width: 400
+
+Timing and routing against release 1.0
+--------------------------------------
+
+Figures of the flow's own timing (setup at SS, hold at FF, in ps), from
+runs/runs.csv. Placement is the spare stage's layout against release
+1.0's placed layout, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - release 1.0 setup / hold
+     - release 1.1 setup / hold
+     - overflow 1.0 / 1.1
+   * - slice, placed
+     - +27.4 / -15.5
+     - +24.4 / -15.4
+     - \-
+   * - slice, routed (``mlp_slice.15`` / ``mlp_slice.18``)
+     - +17.3 / +9.0
+     - +9.4 / +8.6
+     - 0 / 0
+   * - top, placed
+     - +46.6 / -18.8
+     - +38.0 / -19.6
+     - \-
+   * - top, clock tree
+     - +13.5 / +9.9
+     - +2.6 / +10.0
+     - \-
+   * - top, routed before its timing change
+     - -5.8 / -0.3
+     - -29.5 / -5.3
+     - 3 / 1
+   * - top, final (``mlp_engine.51`` / ``mlp_engine.56``)
+     - +5.4 / +3.6
+     - +14.5 / +10.2
+     - 3 / 1
+
+The top's first global route, before hold repair, has one crowded gcell
+edge against two in the rebuilt release 1.0 layout, one track over in
+each (runs/mlp_engine_congestion.png now shows release 1.1's; release
+1.0's stands in the history at 8e86be3). The slice's global route has no
+overflow in either. The spares cost the slice 8 ps of routed setup, since
+its clusters sit in the stores' read-add-write paths and the epilogue,
+among the cells of its worst paths; the top's final setup and hold came
+out better than release 1.0's, from its routed-layout timing change.
+
+Each level's route stage runs the global and the detailed route in one
+script, so detailed routing was not held back for the judgement: the
+placed figures were read first, and the global route's figures from the
+route stage's congestion reports. Both flows take 2 and 9 minutes.
+
+Flat timing (``make flat-timing``) on ``mlp_engine.56`` with
+``mlp_slice.18``: setup +6.5 ps at SS and hold +8.6 ps at FF; boundary
+paths +15.4 ps setup and +16.3 ps hold, hand-off paths +14.5 ps setup and
++15.4 ps hold, all met (release 1.0: +4.4 and +6.9 ps).
+
+Own checks on the final netlists with spares
+--------------------------------------------
+
+* Equivalence with the RTL: pass at both levels (tools/equivalence.sh,
+  slice in 13 s, top in 11 s).
+* Scan shift: pass, 4 slice chains and 20 top chains, the lengths of
+  release 1.0; the check now counts every flop off the chains: 96 spare
+  flops in the slice, 106 in the top, and the top's two synchronizer
+  flops, which its setup excludes. It fails, as ``make fault-checks``
+  shows, on a copy of the slice netlist with one spare flop renamed off
+  the spare names.
+* Four-state reset check: pass, 1,408 cycles.
+* Flow checks: pass at both levels, and the spare check fails on a copy
+  of the slice's spare-stage layout with the cluster
+  ``spare_epilogue_c01`` taken out (epilogue 7 clusters of 8, 752 cells
+  of 768).
+* Views: ``make views`` and ``make views-eco`` built and read back every
+  view; the top's slow view reads setup +10.0 ps.
+
+Saturation change on the new slice
+----------------------------------
+
+``make eco-slice`` applied the saturation change to ``mlp_slice.18`` by
+its script. It added 474 cells and removed 406, none of them a spare (the
+change's cell lists name no ``spare_`` cell), and its except list was
+regenerated by ``make eco-frozen-except`` into
+signoff/mlp_slice_eco.toml. ``make eco-checks``: 69,976 of 69,976
+untouched cells kept place and orientation (100%, at least 95%), and the
+share check fails at 94.00% on a copy with one cell in sixteen moved.
+The changed slice's routed figures are those of the frozen slice: setup
++9.4 ps, hold +8.6 ps.
+
+The changed top, signoff/mlp_engine_eco.toml, now has a [frozen] table
+that holds the top's ports, pins, pin order, outline, clock tree,
+placement and logic to the frozen top's final DEF.
+
+Whole sign-off runs
+-------------------
+
+Slice ``mlp_slice.18``, ``signoff run signoff/mlp_slice.toml -j 7``
+(build/so_full/slice8), 20 minutes::
+
+    PASS  slack        36 of 36 items passed, 179 s
+    PASS  mutants      2 of 2 items passed, 1117 s
+    PASS  ir           2 of 2 items passed, 1200 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +16.4 ps, hold +8.2 ps, static drop 0.62%, 101.6 mW; mutants 30 of
+30 and 19 of 20 (release 1.0: +19.1 ps, +9.0 ps, 0.64%, 101.5 mW).
+
+Changed slice, ``signoff run signoff/mlp_slice_eco.toml -j 7``
+(build/so_full/slice_eco2), beside it, 20 minutes::
+
+    PASS  frozen       8 of 8 items passed, 219 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +16.4 ps, hold +8.2 ps, static drop 0.62%, 101.6 mW; 474 cells
+added, 406 removed, none moved or resized.
+
+Both runs' figures were then recorded in runs/signoff.csv.
+
+Failed on the way
+-----------------
+
+* The spare stage's first run stopped: the layout database takes FIRM,
+  not FIXED, as the placement status that the DEF writes as FIXED.
+* The top's first spare layout failed the reach check: port buffers at
+  the north and south edges lay up to 145.3 um from the unit regions'
+  clusters. Regions of the ports of each edge did not help: the edge's
+  ports first took in the supply ports, which reach every cell, and
+  without them the port buffers of the north ports still stand mostly at
+  the spine, so the clusters went there. The cover region, which puts
+  each cluster on the cell farthest from all clusters, brought the
+  farthest cell to 64.4 um with eight clusters and to 49.1 um with
+  twelve, which the plan now holds.
+* The first top layout with spares, before the cover region, was stopped
+  in its routed-layout timing change, since its spares were to change.
