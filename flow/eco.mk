@@ -132,9 +132,25 @@ eco-placement-share: $(ECO_SLICE_DIR)/final.odb
 	grep -q 'placement share: FAIL' $(ECO_CHECKS_DIR)/moved.log || { echo "eco-checks: the share check passed the moved cells"; exit 1; }; \
 	echo "eco-checks: the share check failed on the moved cells"
 
+# The changed top's own layout must be the frozen top's final layout, byte
+# for byte; the check must also fail on a copy with cells moved. It stands
+# in for the sign-off's [frozen] check of the changed top, which refuses a
+# start equal to the final layout (signoff/pending).
+.PHONY: eco-top-frozen
+eco-top-frozen: $(ECO_ENGINE_DIR)/final.def
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@cmp $(ENGINE_DIR)/final.def $(ECO_ENGINE_DIR)/final.def && \
+	  echo "eco-top-frozen: pass, $(ECO_ENGINE_DIR)/final.def equals $(ENGINE_DIR)/final.def" || \
+	  { echo "eco-top-frozen: FAIL, the changed top's layout differs from $(ENGINE_DIR)/final.def"; exit 1; }
+	@python3 tests/cases/move_cells.py $(ECO_ENGINE_DIR)/final.def $(ECO_CHECKS_DIR)/top_moved.def > /dev/null
+	@if cmp -s $(ENGINE_DIR)/final.def $(ECO_CHECKS_DIR)/top_moved.def; then \
+	  echo "eco-top-frozen: the check passed a copy with cells moved"; exit 1; \
+	else echo "eco-top-frozen: the check fails on a copy with cells moved"; fi
+
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-placement-share || status=1; \
+	$(MAKE) --no-print-directory eco-top-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
