@@ -231,6 +231,45 @@ added, 406 removed, none moved or resized.
 
 Both runs' figures were then recorded in runs/signoff.csv.
 
+Top ``mlp_engine.56``, ``signoff run signoff/mlp_engine.toml -j 7 -D
+slice_report=build/so_full/slice8/report.json`` (build/so_full/engine8),
+40 minutes::
+
+    PASS  slack        42 of 42 items passed, 480 s
+    PASS  mutants      2 of 2 items passed, 2136 s
+    PASS  drc          3 of 3 items passed, 2399 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +4.3 ps (release 1.0: +8.6 ps) on the input path from psum_ready
+to ``u_psum_collector.shown_select[9]``, hold +10.5 ps (+5.2 ps), static
+drop 1.78%, 567.5 mW; mutants 28 of 30 and 20 of 20, the two survivors of
+release 1.0. The setup path's cause was not traced beyond its ends.
+
+Changed top, ``signoff run signoff/mlp_engine_eco.toml -j 7 -D
+slice_report=build/so_full/slice_eco2/report.json``
+(build/so_full/engine_eco2), beside it, 40 minutes::
+
+    ERROR frozen       0 of 1 items passed, 16 s
+            error run: frozen.start is the final layout itself
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL mlp_engine_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+Every other check passed, with the top's figures. The changed top's DEF
+is, by design, a byte copy of the frozen top's final DEF (``make
+eco-engine`` copies it when the changed slice's abstract is the same),
+and the sign-off stops its frozen check when the start has the final
+layout's bytes. The start as the frozen top's database instead stopped
+on a database revision that the sign-off's reader does not take; a copy
+of the start DEF with one comment line added let the check run, and it
+passed its 7 items (build/so_test/frozen_copy, ``--only frozen``). That
+copy was a diagnosis only and serves no run. The item stands in
+signoff/pending with a 'tool:' reason, so the changed top's whole run
+now ends SIGNOFF OPEN at best, and ``make eco-top-frozen`` stands in: it
+passes when the two DEFs are equal byte for byte and fails on a copy with
+one cell in sixteen moved. Both tops' figures were recorded in
+runs/signoff.csv.
+
 Failed on the way
 -----------------
 
