@@ -937,3 +937,18 @@ scripted stage on the slice's routed layout. ``make signoff`` from a clean
 checkout of it gave SIGNOFF PASS for all four configurations, every step
 passing in one run, and
 ``signoff run --release`` passed for each of them.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 90fc941: release 1.0's RTL, with spare cells at
+both levels (see Spare cells) on the new layouts ``mlp_slice.18`` and
+``mlp_engine.56``, and the saturation change applied again by its script
+to the new slice. The outlines, pins, macros, grid, channels and limits
+are release 1.0's. The slice, the top and the changed slice passed their
+whole sign-off. The changed top passed every check but its frozen check,
+which the sign-off tool stops when the start DEF has the final DEF's
+bytes, as the changed top's own layout does by design; that item stands
+open as a tool row, and an own check stands in. ``signoff run
+--release`` has not been run on release 1.1. Release 1.0 (8e86be3) stays
+buildable from its commit.
