@@ -270,6 +270,36 @@ passes when the two DEFs are equal byte for byte and fails on a copy with
 one cell in sixteen moved. Both tops' figures were recorded in
 runs/signoff.csv.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_CORES=7`` in a fresh clone of 90fc941 with an
+empty build folder and an empty HOME, with CI's run beside it for its
+first 19 minutes, passed every step in one run of 75 minutes, and
+rebuilt the DEF and GDS of ``mlp_slice.18`` and ``mlp_engine.56`` and the
+DEF of the changed slice to the main build's bytes::
+
+    slice-layout       pass    2 min
+    engine-layout      pass   11 min
+    eco-slice          pass    1 min
+    slice-signoff      pass   20 min  SIGNOFF PASS mlp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    eco-slice-signoff  pass   20 min  SIGNOFF PASS mlp_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    eco-engine         pass    1 min
+    engine-signoff     pass   37 min  SIGNOFF PASS mlp_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    eco-engine-signoff pass   37 min  SIGNOFF OPEN mlp_engine_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+    equivalence        pass    0 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    1 min
+    flow-checks        pass    0 min
+    views              pass    1 min
+    eco-views          pass    1 min
+
+The clone stood where the locked limits are not found, so its lock check
+was not applicable; the whole runs above, in the main checkout, passed
+it. The changed top ends SIGNOFF OPEN on its tool row alone. ``signoff
+run --release`` was not run on release 1.1.
+
 Failed on the way
 -----------------
 
