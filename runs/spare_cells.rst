@@ -298,7 +298,58 @@ DEF of the changed slice to the main build's bytes::
 The clone stood where the locked limits are not found, so its lock check
 was not applicable; the whole runs above, in the main checkout, passed
 it. The changed top ends SIGNOFF OPEN on its tool row alone. ``signoff
-run --release`` was not run on release 1.1.
+run --release`` was run in the next session (Release runs).
+
+Release runs
+------------
+
+The build machine was replaced in the next session, and ``make slice
+engine`` and ``make eco-slice eco-engine`` rebuilt the layouts from the
+committed files: the flow's figures of ``mlp_slice.18`` and
+``mlp_engine.56`` came out as recorded (setup +9.4 and +14.5 ps, hold +8.6
+and +10.2 ps, one overflow at the top), and every sign-off figure below
+equals the whole runs' above. The commits after 90fc941 change only
+documents and the reason of the changed top's pending row, so these are
+release 1.1's inputs. ``signoff run --release`` at seven jobs, two runs
+at a time, each top with its slice's release run as its ``levels``
+reference::
+
+    signoff run signoff/mlp_slice.toml --release -j 7 --out build/so_full/release_slice
+    PASS  drc          3 of 3 items passed, 825 s
+    PASS  mutants      2 of 2 items passed, 975 s
+    SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mlp_slice_eco.toml --release -j 7 --out build/so_full/release_slice_eco
+    PASS  frozen       8 of 8 items passed, 200 s
+    PASS  mutants      2 of 2 items passed, 978 s
+    SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/mlp_engine.toml --release -j 7 -D slice_report=build/so_full/release_slice/report.json --out build/so_full/release_engine
+    PASS  mutants      2 of 2 items passed, 1898 s
+    PASS  drc          3 of 3 items passed, 2073 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run signoff/mlp_engine_eco.toml --release -j 7 -D slice_report=build/so_full/release_slice_eco/report.json --out build/so_full/release_engine_eco
+    ERROR frozen       0 of 1 items passed, 14 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 2076 s
+    SIGNOFF FAIL mlp_engine_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The slices took 16 and 18 minutes, the tops 35 minutes each. The release
+counts the mutants of the design's own bench alone: 27 of 30 and 18 of 20
+in each slice (release 1.0: the same), 28 of 30 and 20 of 20 at the top.
+The slice's survivors are the epilogue's clock-gate test enable, two bits
+of a lane's NaN detection and the resets of two lane valid flags; the
+slice's own-pin bench, an extra bench of the whole runs, catches all but
+the ``adder_valid`` reset. The top's are release 1.0's two (Whole sign-off
+runs, Release runs, in runs/signoff_whole.rst).
+
+Three configurations pass their release bars. The changed top fails
+them on its frozen check alone, which a release may not leave open: the
+check, run again on its own with the same sign-off version 1.6d
+(build/so_test/frozen_retry), stopped as before on the two DEFs' equal
+bytes, so the 'tool:' row stands and ``make eco-top-frozen`` stands in.
 
 Failed on the way
 -----------------
