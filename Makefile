@@ -248,6 +248,19 @@ runs/mlp_engine_congestion.png: $(ENGINE_DIR)/route.odb flow/lib/congestion_map.
 pictures: runs/mlp_slice_place.png runs/mlp_engine_place.png runs/mlp_engine_routed.png runs/mlp_engine_congestion.png \
   runs/mlp_slice_spares.png runs/mlp_engine_spares.png
 
+# Clock arrival at each of the top's flops, summarized by unit
+# CLOCK_BEFORE names another layout's list to compare with, such as one
+# written by this target in a build of an earlier release.
+CLOCK_ARRIVALS = $(ENGINE_DIR)/reports/clock_arrivals.txt
+$(CLOCK_ARRIVALS): $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(SLICE_DIR)/views/mlp_slice_slow.lib flow/lib/clock_arrivals.tcl
+	@mkdir -p $(ENGINE_DIR)/reports
+	env ENGINE_DIR=$(ENGINE_DIR) SLICE_VIEWS=$(SLICE_DIR)/views ARRIVALS_FILE=$@ \
+	  $(call place_and_route,flow/lib/clock_arrivals.tcl,$(ENGINE_DIR)/logs/clock_arrivals.log)
+
+.PHONY: clock-arrivals
+clock-arrivals: $(CLOCK_ARRIVALS)
+	python3 flow/checks/clock_compare.py $(CLOCK_ARRIVALS) $(if $(CLOCK_BEFORE),--before $(CLOCK_BEFORE))
+
 # Run table
 # STAGE names the stage whose figures go into runs/runs.csv.
 STAGE ?= place

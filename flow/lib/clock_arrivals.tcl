@@ -1,0 +1,46 @@
+# Clock arrival at each flop of the top, slow corner, func mode
+#
+# Writes one line a flop: instance, master, arrival in ps (midway between
+# the early and late rise arrival at CLK), and its location in um. The
+# slices are timed from their slow views, so only the top's own flops
+# are listed. flow/checks/clock_compare.py summarizes the list by unit,
+# with the spare flops apart, and compares two layouts.
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/lib/platform.tcl
+
+set engine_dir $::env(ENGINE_DIR)
+set slice_views $::env(SLICE_VIEWS)
+set out_file $::env(ARRIVALS_FILE)
+
+foreach lib [concat $slow_libs $macro_libs [list $slice_views/mlp_slice_slow.lib]] {
+  read_liberty $lib
+}
+read_db $engine_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/mlp_engine/func.sdc
+source $rc_script
+read_spef $engine_dir/final.spef
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set out [open $out_file w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin eq ""} {
+    error "flop [$inst getName] has no CLK pin"
+  }
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  lassign [$inst getLocation] x y
+  puts $out [format "%s %s %.1f %.3f %.3f" [$inst getName] $master $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr count
+}
+close $out
+if {$count == 0} {
+  error "no flop found"
+}
+puts "clock arrivals: $count flops written to $out_file"
