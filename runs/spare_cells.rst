@@ -168,6 +168,72 @@ Flat timing (``make flat-timing``) on ``mlp_engine.56`` with
 paths +15.4 ps setup and +16.3 ps hold, hand-off paths +14.5 ps setup and
 +15.4 ps hold, all met (release 1.0: +4.4 and +6.9 ps).
 
+Clock arrival and the top's sign-off setup against release 1.0
+--------------------------------------------------------------
+
+Release 1.0's layouts were rebuilt from 8e86be3 in a build of their own
+in the next session, so that both could be read side by side.
+
+``make clock-arrivals`` lists the clock arrival at each of the top's
+flops at the slow corner (the mean of the early and late rise arrival,
+with the routed top's parasitics and the slice's slow view) and
+summarizes it by unit. The list of release 1.0 was written by the same
+script on the rebuilt ``mlp_engine.51``, and given as ``CLOCK_BEFORE``
+(build/mlp_engine/reports/clock_compare.txt)::
+
+    flops                         count     min    mean     max  spread
+    release 1.0, all              14971   313.0   321.5   338.5    25.5
+    release 1.1, all              15077   303.0   323.3   352.9    49.9
+    release 1.1, all but spares   14971   309.0   323.3   352.9    43.9
+    release 1.1, spares, cover       24   303.0   318.6   331.3    28.3
+    u_psum_collector, 1.0 / 1.1    7204   313.1 / 312.7  ...  328.9 / 339.5
+    u_requantizer, 1.0 / 1.1       2081   320.2 / 316.7  ...  338.5 / 352.9
+    change of the 14971 flops in both: mean +1.9, from -16.4 to +28.8
+
+(rows shortened from the report). The spare flops set the early end: the
+cover region's flops at the south die edge arrive at 303.0 to 308.0 ps.
+They are not the main cause of the wider spread: without them the
+functional flops still spread over 43.9 ps, with the late end at the
+requantizer's slot registers (352.9 ps, against 338.5 ps in release 1.0).
+The spread inside each unit grew too, most from about 15 ps to about
+26 ps. The tree was built over 106 more sinks, among FIXED spare cells;
+why the builder's tree came out wider was not traced further. The
+sign-off's clock checks pass on both.
+
+The top's worst sign-off setup path, from ``psum_ready`` to
+``u_psum_collector.shown_select[9]``, was read in both releases' slow
+corner reports: release 1.1's release run and ``signoff run
+signoff/mlp_engine.toml --only slack`` on the rebuilt release 1.0. The
+port budget counts from a register at the mean clock arrival (349.1 ps
+in 1.0, 348.9 ps in 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shown_select[9]``
+     - release 1.0
+     - release 1.1
+   * - data path from the port
+     - 238.1 ps
+     - 240.3 ps
+   * - capture clock arrival
+     - 302.6 ps
+     - 296.7 ps
+   * - register and its setup time
+     - SDFHx1, 22.2 ps
+     - SDFHx2, 23.1 ps
+   * - slack
+     - +13.2 ps
+     - +4.3 ps
+
+So the slack fell by 8.9 ps: the collector's slot-select registers now
+hang on a branch of the tree that arrives 5.9 ps earlier, the path's
+buffering after the port takes 2.2 ps longer, and the register, resized
+by the repair, needs 0.9 ps more setup time, all from the rebuilt tree
+and the timing repair that followed it (the reference moved 0.2 ps the
+other way). In release 1.0 the worst
+path was ``scan_in[0]`` into slice 0 (+8.6 ps).
+
 Own checks on the final netlists with spares
 --------------------------------------------
 
