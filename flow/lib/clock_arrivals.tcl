@@ -3,7 +3,9 @@
 # Writes one line a flop: instance, master, arrival in ps (midway between
 # the early and late rise arrival at CLK), and its location in um. The
 # slices are timed from their slow views, so only the top's own flops
-# are listed. flow/checks/clock_compare.py summarizes the list by unit,
+# are listed. ARRIVALS_STAGE names an earlier stage's database (default
+# final); a stage without a SPEF is timed from placement estimates.
+# flow/checks/clock_compare.py summarizes the list by unit,
 # with the spare flops apart, and compares two layouts.
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -12,15 +14,23 @@ source $flow_dir/lib/platform.tcl
 set engine_dir $::env(ENGINE_DIR)
 set slice_views $::env(SLICE_VIEWS)
 set out_file $::env(ARRIVALS_FILE)
+set stage final
+if {[info exists ::env(ARRIVALS_STAGE)] && $::env(ARRIVALS_STAGE) ne ""} {
+  set stage $::env(ARRIVALS_STAGE)
+}
 
 foreach lib [concat $slow_libs $macro_libs [list $slice_views/mlp_slice_slow.lib]] {
   read_liberty $lib
 }
-read_db $engine_dir/final.odb
+read_db $engine_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/mlp_engine/func.sdc
 source $rc_script
-read_spef $engine_dir/final.spef
+if {[file exists $engine_dir/$stage.spef]} {
+  read_spef $engine_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set out [open $out_file w]
