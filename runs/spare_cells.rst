@@ -196,8 +196,20 @@ They are not the main cause of the wider spread: without them the
 functional flops still spread over 43.9 ps, with the late end at the
 requantizer's slot registers (352.9 ps, against 338.5 ps in release 1.0).
 The spread inside each unit grew too, most from about 15 ps to about
-26 ps. The tree was built over 106 more sinks, among FIXED spare cells;
-why the builder's tree came out wider was not traced further. The
+26 ps.
+
+The same lists at the clock tree stage (``ARRIVALS_STAGE=cts``, timed
+from placement estimates) and after routing (``ARRIVALS_STAGE=route``)
+place the change: at the tree stage the spread was 20.4 ps in release 1.0
+and 26.2 ps in 1.1, after routing 25.6 and 49.9 ps. In 1.0 the
+requantizer's latest registers came 10 ps earlier once routed (348.7 to
+338.5 ps), in 1.1 not (353.3 to 352.9 ps). Their clock path, read for
+``u_requantizer.slot[487]`` on both routed layouts, has six buffers
+above the slot's clock gate in 1.1 against four in 1.0, so the gate's
+output comes 31.4 ps later (216.3 against 184.9 ps at its early
+arrival), and the three buffers below it are 5 ps quicker than 1.0's
+four. The tree was built over 106 more sinks, among FIXED spare cells;
+why the builder chose the deeper branch was not traced further. The
 sign-off's clock checks pass on both.
 
 The top's worst sign-off setup path, from ``psum_ready`` to
