@@ -5,6 +5,8 @@
 # slices are timed from their slow views, so only the top's own flops
 # are listed. ARRIVALS_STAGE names an earlier stage's database (default
 # final); a stage without a SPEF is timed from placement estimates.
+# ARRIVALS_PATHS may name flops whose worst setup path, with its clock
+# paths expanded, is written beside the list (FILE.paths).
 # flow/checks/clock_compare.py summarizes the list by unit,
 # with the spare flops apart, and compares two layouts.
 
@@ -52,5 +54,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 close $out
 if {$count == 0} {
   error "no flop found"
+}
+if {[info exists ::env(ARRIVALS_PATHS)] && $::env(ARRIVALS_PATHS) ne ""} {
+  set paths [open $out_file.paths w]
+  foreach flop $::env(ARRIVALS_PATHS) {
+    set pin [get_pins -quiet $flop/D]
+    if {$pin eq ""} {
+      error "flop $flop has no D pin"
+    }
+    with_output_to_variable text [list report_checks -path_delay max -through $pin -format full_clock_expanded -fields {fanout cap slew} -digits 1]
+    puts $paths $text
+  }
+  close $paths
 }
 puts "clock arrivals: $count flops written to $out_file"
