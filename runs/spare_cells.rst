@@ -203,8 +203,9 @@ from placement estimates) and after routing (``ARRIVALS_STAGE=route``)
 place the change: at the tree stage the spread was 20.4 ps in release 1.0
 and 26.2 ps in 1.1, after routing 25.6 and 49.9 ps. In 1.0 the
 requantizer's latest registers came 10 ps earlier once routed (348.7 to
-338.5 ps), in 1.1 not (353.3 to 352.9 ps). Their clock path, read for
-``u_requantizer.slot[487]`` on both routed layouts, has six buffers
+338.5 ps), in 1.1 not (353.3 to 352.9 ps). Their clock path, written for
+``u_requantizer.slot[487]`` on both routed layouts (``ARRIVALS_PATHS``,
+reports/clock_arrivals_route.txt.paths in each build), has six buffers
 above the slot's clock gate in 1.1 against four in 1.0, so the gate's
 output comes 31.4 ps later (216.3 against 184.9 ps at its early
 arrival), and the three buffers below it are 5 ps quicker than 1.0's
