@@ -430,6 +430,44 @@ check, run again on its own with the same sign-off version 1.6d
 (build/so_test/frozen_retry), stopped as before on the two DEFs' equal
 bytes, so the 'tool:' row stands and ``make eco-top-frozen`` stands in.
 
+Further design-rule draws
+-------------------------
+
+As for release 1.0 (Whole sign-off runs, Further design-rule draws, in
+runs/signoff_whole.rst), the DRC check alone was run again with other
+seeds on release 1.1's GDS, each a PARTIAL run of that check and not a
+sign-off, on the changed slice (whose layout holds the frozen slice's and
+the change's cells) and on the top::
+
+    signoff run signoff/mlp_slice_eco.toml --only drc --seed N -j 3 --out build/so_drc/slice_eco_sN
+    signoff run signoff/mlp_engine.toml --only drc --seed N -j 4 -D slice_report=build/so_full/release_slice/report.json --out build/so_drc/engine_sN
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - seed
+     - windows
+     - drc
+     - minutes
+   * - changed ``mlp_slice.18``
+     - 2, 3, 4, 5
+     - 36 of 176 each
+     - PASS, 3 of 3 items, each seed
+     - 9, 8, 7, 8
+   * - ``mlp_engine.56``
+     - 2, 3, 4, 5, 6
+     - 205 of 1,024 each
+     - PASS, 3 of 3 items, each seed
+     - 30, 32, 33, 27, 27
+
+With the release runs' own draw, that makes five draws of the changed
+slice and six of the top, as for release 1.0. The markers of the rules
+that stock blocks also break (21,966 to 22,631 in the slice, 158,132 to
+160,689 in the top) were counted and not judged, as in the whole runs.
+Every draw passed; which windows the draws share was not worked out, so
+their union is not stated.
+
 Failed on the way
 -----------------
 
