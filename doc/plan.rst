@@ -950,5 +950,7 @@ whole sign-off. The changed top passed every check but its frozen check,
 which the sign-off tool stops when the start DEF has the final DEF's
 bytes, as the changed top's own layout does by design; that item stands
 open as a tool row, and an own check stands in. ``signoff run
---release`` has not been run on release 1.1. Release 1.0 (8e86be3) stays
-buildable from its commit.
+--release`` passed for the slice, the top and the changed slice, and
+failed for the changed top on that open item alone, since a release may
+leave nothing open. Release 1.0 (8e86be3) stays buildable from its
+commit.
