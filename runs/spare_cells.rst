@@ -162,6 +162,13 @@ Each level's route stage runs the global and the detailed route in one
 script, so detailed routing was not held back for the judgement: the
 placed figures were read first, and the global route's figures from the
 route stage's congestion reports. Both flows take 2 and 9 minutes.
+In the next session the slice's route stage was split, in a scratch
+worktree (not committed), into a global-route stage that writes its
+database and figures and a detailed-route stage that reads it. The
+netlist came out the same, but the detailed wires differ from
+``mlp_slice.18``'s (routed setup +8.9 ps and hold +9.0 ps, against +9.4
+and +8.6 ps), so the split would give new layouts and a new sign-off; it
+is left for the next change of the layouts.
 
 Flat timing (``make flat-timing``) on ``mlp_engine.56`` with
 ``mlp_slice.18``: setup +6.5 ps at SS and hold +8.6 ps at FF; boundary
