@@ -205,12 +205,23 @@ flow-checks:
 	python3 flow/checks/spares.py --level mlp_slice --def $(BUILD)/checks/dropped_cluster.def > $(BUILD)/checks/dropped_cluster.log; \
 	if grep -q '^spares: FAIL' $(BUILD)/checks/dropped_cluster.log; then echo "flow-checks: the spare check failed with one cluster taken out"; \
 	else echo "flow-checks: the spare check passed with one cluster taken out"; status=1; fi; \
+	$(MAKE) --no-print-directory spare-query || status=1; \
 	python3 flow/checks/vt_share.py $(SLICE_DIR)/$(call last_stage,$(SLICE_DIR)).def $(ENGINE_DIR)/$(call last_stage,$(ENGINE_DIR)).def || status=1; \
 	python3 flow/checks/flow_gate.py --level mlp_slice --build $(SLICE_DIR) --pending signoff/pending --pending flow/checks/pending || status=1; \
 	python3 flow/checks/flow_gate.py --level mlp_engine --build $(ENGINE_DIR) --pending signoff/pending --pending flow/checks/pending || status=1; \
 	exit $$status
 
 checks: flow-checks
+
+# The nearest-free-spare query on both final layouts, and on a broken copy
+# of it that must fail
+.PHONY: spare-query
+spare-query:
+	@mkdir -p $(BUILD)/checks
+	env SPARE_LEVEL=mlp_slice SPARE_BUILD=$(SLICE_DIR) $(call place_and_route,flow/checks/spare_query.tcl,$(BUILD)/checks/spare_query_slice.log)
+	@grep '^spare query' $(BUILD)/checks/spare_query_slice.log | tail -1
+	env SPARE_LEVEL=mlp_engine SPARE_BUILD=$(ENGINE_DIR) $(call place_and_route,flow/checks/spare_query.tcl,$(BUILD)/checks/spare_query_engine.log)
+	@grep '^spare query' $(BUILD)/checks/spare_query_engine.log | tail -1
 
 # Pictures for the run records
 PICTURE = env PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
