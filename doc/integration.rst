@@ -463,7 +463,10 @@ expected to:
   writes), where X Y is where the fix is needed;
 * take its inputs off the cluster's tie net and its output onto the
   fix's nets, in the routed database, with no cell added, moved or
-  resized, and route only the changed nets;
+  resized, and route only the changed nets. The database refuses a new
+  connection to a pin of a dont_touch instance, so the change lifts the
+  spare's dont_touch (and the tie net's, where it takes a pin off it) for
+  its connections and sets it again after;
 * hold the base layers with the sign-off's ``[frozen]`` table
   (``keep = ["base_layers", ...]``) against the released layout, and take
   the changed cells' names into its except list.

@@ -926,6 +926,9 @@ The spare stage writes the list of spares with their type, cell, region
 and cluster beside the layout (spares.tsv), and flow/lib/spares.tcl has
 ``spare_nearest TYPE X Y``, which gives the nearest spare of a type whose
 output is still open: the query that a metal-only change starts from.
+``make spare-query`` (part of the flow checks) runs it on both final
+layouts, with spares put in use in the session, and on a broken copy that
+must fail.
 
 Release 1.0
 -----------

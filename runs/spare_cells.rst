@@ -272,6 +272,17 @@ Own checks on the final netlists with spares
   of 768).
 * Views: ``make views`` and ``make views-eco`` built and read back every
   view; the top's slow view reads setup +10.0 ps.
+* Spare query (added in the next session, in ``make flow-checks``):
+  ``spare_nearest`` on each level's final layout, in 82 cases over the
+  nine spare types: at a spare's own centre it gives that spare; with that
+  spare's output on a net it gives the nearest spare of the type whose
+  output is open (held to a search of the spare list); with every spare
+  of the type in use, and for a type outside the mix, it gives none. Both
+  levels pass; a broken copy of the query that takes used spares fails 45
+  of the 82 cases at each level. The check first stopped on the database's
+  refusal to connect a pin of a dont_touch instance (ODB-0369): a change
+  must lift a spare's dont_touch for its connections and set it again,
+  which the integration guide now says.
 
 Saturation change on the new slice
 ----------------------------------
