@@ -282,7 +282,9 @@ Own checks on the final netlists with spares
   of the 82 cases at each level. The check first stopped on the database's
   refusal to connect a pin of a dont_touch instance (ODB-0369): a change
   must lift a spare's dont_touch for its connections and set it again,
-  which the integration guide now says.
+  which the integration guide now says. Taking a spare's input off its
+  tie net is refused the same way while the tie net is dont_touch
+  (ODB-0372, seen in a scratch session on the slice's final layout).
 
 Saturation change on the new slice
 ----------------------------------
