@@ -272,6 +272,42 @@ $(CLOCK_ARRIVALS): $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(SLICE_DIR)
 clock-arrivals: $(CLOCK_ARRIVALS)
 	python3 flow/checks/clock_compare.py $(CLOCK_ARRIVALS) $(if $(CLOCK_BEFORE),--before $(CLOCK_BEFORE))
 
+# The clock path of named flops, one line a driving cell, up to the port
+# CLOCK_STAGE names the stage (cts is timed from placement estimates);
+# CLOCK_TRACE names the flops. ENGINE_DIR and SLICE_DIR may point at the
+# build of another release: the target reads the files there and builds
+# nothing, so that folder's stages are never redone with this flow.
+CLOCK_STAGE ?= final
+CLOCK_TRACE ?= u_requantizer.slot\[487\]$$_DFF_P_
+.PHONY: clock-trace
+clock-trace: flow/lib/clock_arrivals.tcl
+	@for input in $(ENGINE_DIR)/$(CLOCK_STAGE).odb $(SLICE_DIR)/views/mlp_slice_slow.lib; do \
+	  test -f $$input || { echo "clock-trace: missing $$input"; exit 1; }; done
+	@mkdir -p $(ENGINE_DIR)/reports
+	env ENGINE_DIR=$(ENGINE_DIR) SLICE_VIEWS=$(SLICE_DIR)/views ARRIVALS_STAGE=$(CLOCK_STAGE) \
+	  ARRIVALS_FILE=$(ENGINE_DIR)/reports/clock_trace_$(CLOCK_STAGE).txt ARRIVALS_TRACE='$(CLOCK_TRACE)' \
+	  $(call place_and_route,flow/lib/clock_arrivals.tcl,$(ENGINE_DIR)/logs/clock_trace_$(CLOCK_STAGE).log)
+	cat $(ENGINE_DIR)/reports/clock_trace_$(CLOCK_STAGE).txt.trace
+
+# A probe of the top's tree stage in a scratch folder: the clock gates'
+# places and the clock arrivals after the tree and at the stage's end.
+# PROBE_START is the database that the stage starts from (a release 1.0
+# build has no spare stage: give its place.odb); PROBE_LOCK and
+# PROBE_FREE_SPARE_FLOPS change the layout probed. Like clock-trace it
+# builds nothing.
+PROBE_START ?= $(ENGINE_DIR)/spares.odb
+PROBE_DIR ?= $(BUILD)/clock_probe
+.PHONY: clock-probe
+clock-probe: flow/checks/clock_probe.tcl flow/mlp_engine/clock.tcl
+	@for input in $(PROBE_START) $(ENGINE_DIR)/synth.v $(SLICE_DIR)/views/mlp_slice_slow.lib; do \
+	  test -f $$input || { echo "clock-probe: missing $$input"; exit 1; }; done
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/logs
+	env PROBE_DIR=$(PROBE_DIR) PROBE_START=$(PROBE_START) PROBE_LOCK='$(PROBE_LOCK)' \
+	  PROBE_FREE_SPARE_FLOPS=$(PROBE_FREE_SPARE_FLOPS) NETLIST=$(ENGINE_DIR)/synth.v \
+	  SLICE_VIEWS=$(SLICE_DIR)/views REPAIR_HOOKS=$(REPAIR_HOOKS) \
+	  $(call place_and_route,flow/checks/clock_probe.tcl,$(PROBE_DIR)/logs/probe.log)
+	grep '^PROBE' $(PROBE_DIR)/logs/probe.log | tee $(PROBE_DIR)/probe.txt
+
 # Run table
 # STAGE names the stage whose figures go into runs/runs.csv.
 STAGE ?= place

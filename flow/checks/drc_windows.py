@@ -1,0 +1,130 @@
+"""Union of the windows that design-rule draws covered.
+
+The sign-off's DRC check on a large die runs its deck on a sample of
+the die's windows and leaves each window's clip as drc/windowN.gds in its
+run folder. This script reads the clips of one or more runs of the same
+layout, finds the window of each from where its shapes lie, and prints
+how many of the die's windows each run covered and how many all the runs
+cover together. It judges nothing in the clips: the runs' own verdicts
+stand.
+
+    $PYTHON_EXE flow/checks/drc_windows.py --def build/mlp_slice/final.def \
+        --windows 176 RUN_FOLDER...
+
+A window is placed from the centre of the clip's V1 and V2 vias, which
+the clip keeps only in and near the window (long wires it keeps whole);
+the die is split into --windows equal windows in a grid of the die's
+aspect. A clip whose centre falls near a window edge, a clip with no
+shapes there, a run folder without clips, or two clips of one run in the
+same window stop the script with an error.
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# V1 and V2 in the platform's layer map: small shapes that the clip keeps
+# only in and near its window, where wires crossing it are kept whole.
+CUT_LAYERS = [(21, 0), (25, 0)]
+
+
+def die_area(def_file):
+    """The die's width and height in um, from the DEF."""
+    units = None
+    with open(def_file) as handle:
+        for line in handle:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if found:
+                if units is None:
+                    raise SystemExit(f"{def_file}: DIEAREA before UNITS")
+                x1, y1, x2, y2 = (int(value) for value in found.groups())
+                return (x2 - x1) / units, (y2 - y1) / units
+    raise SystemExit(f"{def_file}: no DIEAREA")
+
+
+def grid_of(count, width, height):
+    """Columns and rows whose product is count, nearest the die's aspect."""
+    best = None
+    for columns in range(1, count + 1):
+        if count % columns:
+            continue
+        rows = count // columns
+        error = abs(math.log((width / columns) / (height / rows)))
+        if best is None or error < best[0]:
+            best = (error, columns, rows)
+    return best[1], best[2]
+
+
+def window_of(clip, columns, rows, width, height):
+    """The (column, row) of one clip."""
+    layout = db.Layout()
+    layout.read(clip)
+    top = layout.top_cell()
+    region = db.Region()
+    for layer, datatype in CUT_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            region += db.Region(top.begin_shapes_rec(index))
+    if region.is_empty():
+        raise SystemExit(f"{clip}: no V1 or V2 shapes")
+    box = region.bbox().to_dtype(layout.dbu)
+    centre_x = (box.left + box.right) / 2
+    centre_y = (box.bottom + box.top) / 2
+    pitch_x = width / columns
+    pitch_y = height / rows
+    column = int(centre_x // pitch_x)
+    row = int(centre_y // pitch_y)
+    # The centre must lie well inside its window, or the grid is wrong.
+    off_x = abs(centre_x - (column + 0.5) * pitch_x) / pitch_x
+    off_y = abs(centre_y - (row + 0.5) * pitch_y) / pitch_y
+    if off_x > 0.25 or off_y > 0.25 or not (0 <= column < columns and 0 <= row < rows):
+        raise SystemExit(
+            f"{clip}: centre ({centre_x:.2f}, {centre_y:.2f}) is not near the middle of a "
+            f"{pitch_x:.3f} x {pitch_y:.3f} um window")
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die")
+    parser.add_argument("--windows", type=int, required=True, help="the die's window count, as the run notes it")
+    parser.add_argument("runs", nargs="+", help="run folders, each with drc/window*.gds")
+    args = parser.parse_args()
+
+    width, height = die_area(args.def_file)
+    columns, rows = grid_of(args.windows, width, height)
+    print(f"die {width:.3f} x {height:.3f} um, {columns} x {rows} windows of "
+          f"{width / columns:.3f} x {height / rows:.3f} um")
+    union = set()
+    for run in args.runs:
+        clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not clips:
+            raise SystemExit(f"{run}: no drc/window*.gds")
+        seen = set()
+        for clip in clips:
+            window = window_of(clip, columns, rows, width, height)
+            if window in seen:
+                raise SystemExit(f"{clip}: window {window} is drawn twice in one run")
+            seen.add(window)
+        new = seen - union
+        union |= seen
+        print(f"{run}: {len(seen)} windows, {len(new)} not in the runs above, "
+              f"union {len(union)} of {args.windows}")
+    print(f"union: {len(union)} of {args.windows} windows ({100.0 * len(union) / args.windows:.1f}%)")
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
+    print("windows in no draw (column, row from the south-west):")
+    for start in range(0, len(missing), 12):
+        print("  " + " ".join(f"({c},{r})" for c, r in missing[start:start + 12]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
