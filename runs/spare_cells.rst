@@ -216,9 +216,110 @@ reports/clock_arrivals_route.txt.paths in each build), has six buffers
 above the slot's clock gate in 1.1 against four in 1.0, so the gate's
 output comes 31.4 ps later (216.3 against 184.9 ps at its early
 arrival), and the three buffers below it are 5 ps quicker than 1.0's
-four. The tree was built over 106 more sinks, among FIXED spare cells;
-why the builder chose the deeper branch was not traced further. The
-sign-off's clock checks pass on both.
+four. The tree was built over 106 more sinks, among FIXED spare cells.
+The sign-off's clock checks pass on both. Why the branch is deeper was
+traced in a later session, below.
+
+Why the slot gates hang deeper
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Traced on the layouts rebuilt on a new build machine (the flow's figures
+as recorded: ``mlp_engine.56`` +14.5 / +10.2 ps, ``mlp_engine.51`` +5.4 /
++3.6 ps), with release 1.0 rebuilt from 8e86be3 in a build of its own.
+Two targets were added for it: ``make clock-trace`` walks a flop's clock
+path from its clock pin up to the port, one line a driving cell, with its
+place, the fanout and length of the net that it drives (routed, or the
+half perimeter before routing) and its early arrival; ``make
+clock-probe`` runs the top's tree stage script in a scratch folder from a
+given start database and prints where the tree builder leaves the top's
+three clock gates and the range of clock arrivals at the top's flops
+(without the spares, slow corner, placement estimates), right after the
+tree and at the stage's end. Both read another build's folder when given
+its ENGINE_DIR and SLICE_DIR, and build nothing.
+
+1. The top's own start is the same: its netlist, floorplan and grid DEFs
+   are byte for byte release 1.0's, and so are its stage scripts up to
+   placement. Its placement is not, because the slice's timing views
+   differ (the slice now carries spares), and the top's placement is
+   timing-driven: the slot gate of
+   ``u_requantizer.g_slot[1]`` was placed at (170.8, 177.4) um, 2.9 um
+   from release 1.0's place.
+2. The tree builder moves clock gates towards their registers. On release
+   1.0's placement it moved the requantizer's stage gate 69.2 um and left
+   the two slot gates within 1.5 um of their places. On release 1.1's it
+   moved all three, the slot gates 56.8 and 53.3 um, to about (149.9,
+   144) um: the middle of their 264 registers each, which spread from
+   x = 66 to 237 um, and near x = 150 um, where the tree's first two
+   levels stand (probe runs of the tree stage; both end with the gates
+   where the flow's own tree stage left them in each release).
+3. At that place the gate of ``g_slot[1]`` is fed by a branch that runs
+   from the die's middle 44 um east to a third-level buffer at (194.6,
+   161.2) um and back west to a fourth-level one at (149.6, 163.1) um with
+   one load, then a leaf buffer: six buffers above the gate against four.
+   The gate's own tree then runs 140.0 um east (routed) to the slot
+   register's leaf buffer. In release 1.0 the gate stood at (171.5,
+   180.1) um, beside its leaf buffer at the third level.
+4. At the tree stage (placement estimates) that costs the slot register
+   ``slot[487]`` 15.1 ps of early arrival (326.7 against 311.6 ps). After
+   routing both trees gain about 8 to 10 ps at the root, but the long
+   nets of release 1.1's branch come out slower than estimated (the
+   detour net 127.5 um routed against 117.1 estimated, the gate's net
+   140.0 um against 98.2), so the register keeps its tree-stage arrival
+   (327.1 ps) while release 1.0's falls to 300.4 ps: 26.7 ps later in all,
+   the requantizer's late end of the spread.
+
+Two further probes of release 1.1's tree stage, neither adopted, since a
+changed tree means new layouts and a new sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage started from
+     - slot gates
+     - arrivals at the stage's end, all top flops
+     - requantizer's latest
+   * - release 1.0's placement (release 1.0)
+     - left in place (1.5 and 1.4 um)
+     - 268.3 to 287.0 ps, spread 18.7
+     - 287.0 ps
+   * - release 1.1's spare stage (the flow)
+     - moved 56.8 and 53.3 um
+     - 266.9 to 290.2 ps, spread 23.3
+     - 290.2 ps
+   * - the same, slot gates locked in place
+     - kept
+     - 276.4 to 296.4 ps, spread 20.0
+     - 294.3 ps
+   * - release 1.1's placement without the top's spare cells
+     - moved 56.9 and 61.1 um
+     - 276.9 to 294.7 ps, spread 17.8
+     - 294.7 ps
+
+So the gates move on release 1.1's placement with or without the spare
+cells, and holding them in place does not bring the requantizer's
+registers earlier at this stage: the rest of the tree comes out
+differently too. The spare cells widen the spread at the tree stage
+(17.8 to 23.3 ps) by letting some functional flops arrive earlier, not
+by the gates' move. The wider spread after routing follows from the
+builder's choice of branch on a slightly different placement and from
+the long nets of that branch; no single setting of the flow was found
+that causes it. The probes' commands::
+
+    make clock-probe PROBE_DIR=SCRATCH/p11
+    make clock-probe PROBE_DIR=SCRATCH/p11_lock \
+      PROBE_LOCK='u_requantizer.g_slot[0].u_slot_gate.u_icg u_requantizer.g_slot[1].u_slot_gate.u_icg'
+    make clock-probe PROBE_DIR=SCRATCH/p11_nospares PROBE_START=build/mlp_engine/place.odb
+    make clock-probe PROBE_DIR=SCRATCH/p10 ENGINE_DIR=R10/mlp_engine \
+      SLICE_DIR=R10/mlp_slice PROBE_START=R10/mlp_engine/place.odb
+    make clock-trace CLOCK_STAGE=cts      # and CLOCK_STAGE=final, in both builds
+
+where SCRATCH is a scratch folder and R10 the build folder of release
+1.0. One slip on the way: the
+first run of ``make clock-probe`` on release 1.0's folder had that
+folder's files as make prerequisites, so make redid its stages with
+release 1.1's flow; the folder was rebuilt from 8e86be3 (the same
+placement checksum as before), and both targets now only check that
+their inputs exist.
 
 The top's worst sign-off setup path, from ``psum_ready`` to
 ``u_psum_collector.shown_select[9]``, was read in both releases' slow
