@@ -11,12 +11,13 @@ stand.
     $PYTHON_EXE flow/checks/drc_windows.py --def build/mlp_slice/final.def \
         --windows 176 RUN_FOLDER...
 
-A window is placed from the centre of the clip's V1 and V2 vias, which
-the clip keeps only in and near the window (long wires it keeps whole);
-the die is split into --windows equal windows in a grid of the die's
-aspect. A clip whose centre falls near a window edge, a clip with no
-shapes there, a run folder without clips, or two clips of one run in the
-same window stop the script with an error.
+The clip keeps whole each shape that touches its window, and whole the
+cells that cross its edge, so a window is placed from the box of the
+clip's vias (V1 to V8), which are small; the die is split into --windows
+equal windows in a grid of the die's aspect, and that box must lie
+inside one of them, give or take a margin of 1.5 um.
+A clip where it does not, a run folder without clips, or two clips of
+one run in the same window stop the script with an error.
 """
 
 import argparse
@@ -28,9 +29,11 @@ import sys
 
 import klayout.db as db
 
-# V1 and V2 in the platform's layer map: small shapes that the clip keeps
-# only in and near its window, where wires crossing it are kept whole.
-CUT_LAYERS = [(21, 0), (25, 0)]
+# V1 to V8 in the platform's layer map (V0 lies inside the cells)
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
+
+# How far a clip's vias may reach past its window, in um
+MARGIN = 1.5
 
 
 def die_area(def_file):
@@ -68,28 +71,34 @@ def window_of(clip, columns, rows, width, height):
     layout = db.Layout()
     layout.read(clip)
     top = layout.top_cell()
-    region = db.Region()
-    for layer, datatype in CUT_LAYERS:
+    # The clip keeps whole each shape that touches the window, and cells
+    # that cross its edge whole; vias are small, so their box is the
+    # window's, give or take the margin.
+    common = None
+    for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
-        if index is not None:
-            region += db.Region(top.begin_shapes_rec(index))
-    if region.is_empty():
-        raise SystemExit(f"{clip}: no V1 or V2 shapes")
-    box = region.bbox().to_dtype(layout.dbu)
-    centre_x = (box.left + box.right) / 2
-    centre_y = (box.bottom + box.top) / 2
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        common = box if common is None else common + box
+    if common is None:
+        raise SystemExit(f"{clip}: no via")
     pitch_x = width / columns
     pitch_y = height / rows
-    column = int(centre_x // pitch_x)
-    row = int(centre_y // pitch_y)
-    # The centre must lie well inside its window, or the grid is wrong.
-    off_x = abs(centre_x - (column + 0.5) * pitch_x) / pitch_x
-    off_y = abs(centre_y - (row + 0.5) * pitch_y) / pitch_y
-    if off_x > 0.25 or off_y > 0.25 or not (0 <= column < columns and 0 <= row < rows):
+    column = int(((common.left + common.right) / 2) // pitch_x)
+    row = int(((common.bottom + common.top) / 2) // pitch_y)
+    inside = (column * pitch_x - MARGIN <= common.left and common.right <= (column + 1) * pitch_x + MARGIN
+              and row * pitch_y - MARGIN <= common.bottom and common.top <= (row + 1) * pitch_y + MARGIN)
+    if not inside or not (0 <= column < columns and 0 <= row < rows):
         raise SystemExit(
-            f"{clip}: centre ({centre_x:.2f}, {centre_y:.2f}) is not near the middle of a "
+            f"{clip}: the box of its vias {common} is not inside one "
             f"{pitch_x:.3f} x {pitch_y:.3f} um window")
-    return column, row
+    reach = max(column * pitch_x - common.left, common.right - (column + 1) * pitch_x,
+                row * pitch_y - common.bottom, common.top - (row + 1) * pitch_y)
+    return column, row, reach
 
 
 def main():
@@ -104,13 +113,16 @@ def main():
     print(f"die {width:.3f} x {height:.3f} um, {columns} x {rows} windows of "
           f"{width / columns:.3f} x {height / rows:.3f} um")
     union = set()
+    farthest = 0.0
     for run in args.runs:
         clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not clips:
             raise SystemExit(f"{run}: no drc/window*.gds")
         seen = set()
         for clip in clips:
-            window = window_of(clip, columns, rows, width, height)
+            column, row, reach = window_of(clip, columns, rows, width, height)
+            window = (column, row)
+            farthest = max(farthest, reach)
             if window in seen:
                 raise SystemExit(f"{clip}: window {window} is drawn twice in one run")
             seen.add(window)
@@ -118,6 +130,7 @@ def main():
         union |= seen
         print(f"{run}: {len(seen)} windows, {len(new)} not in the runs above, "
               f"union {len(union)} of {args.windows}")
+    print(f"vias reach at most {farthest:.2f} um past their window (margin {MARGIN} um)")
     print(f"union: {len(union)} of {args.windows} windows ({100.0 * len(union) / args.windows:.1f}%)")
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
     print("windows in no draw (column, row from the south-west):")
