@@ -550,6 +550,18 @@ them on its frozen check alone, which a release may not leave open: the
 check, run again on its own with the same sign-off version 1.6d
 (build/so_test/frozen_retry), stopped as before on the two DEFs' equal
 bytes, so the 'tool:' row stands and ``make eco-top-frozen`` stands in.
+In the next session, on another new build machine, make rebuilt the
+slice, the top, the changed slice and the changed top from the committed
+files to the same flow figures (``mlp_slice.18`` +9.4 / +8.6 ps,
+``mlp_engine.56`` +14.5 / +10.2 ps with one overflow), and the check was
+run alone once more with the same signoff 1.6d::
+
+    signoff run signoff/mlp_engine_eco.toml --only frozen --out build/so_test/frozen_retry -j 2
+    OPEN  frozen       0 of 1 items passed, 15 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+
+The row stands; ``make eco-top-frozen`` passed on that build (the two
+DEFs equal byte for byte, and it fails on a copy with cells moved).
 
 Further design-rule draws
 -------------------------
