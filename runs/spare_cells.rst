@@ -355,6 +355,24 @@ and the timing repair that followed it (the reference moved 0.2 ps the
 other way). In release 1.0 the worst
 path was ``scan_in[0]`` into slice 0 (+8.6 ps).
 
+The slice's timing views against the corrected closing notes
+-------------------------------------------------------------
+
+The sign-off command's closing notes were corrected after its version
+1.2: a partition's timing view is written for one corner in a run of
+its own, since with several corners loaded the fast view takes the slow
+delays and hides hold misses at the top, and the views' constraints
+carry no ``set_driving_cell`` that names the slow library. The flow
+already did both (flow/lib/views.tcl writes each corner's model in a
+session that reads that corner's Liberty alone, from constraints with
+the driving cells taken out). On the slice's views rebuilt from the
+committed flow on a new build machine (``mlp_slice.18``, the same
+figures as the release run), the clock-to-output of ``h_valid`` at its
+smallest load and input slew reads 257.1 ps in the slow view, 188.6 ps
+in the typical and 149.4 ps in the fast, so each view holds its own
+corner's delays. Only this one arc was read; the views' other arcs were
+not compared.
+
 Own checks on the final netlists with spares
 --------------------------------------------
 
@@ -561,7 +579,11 @@ run alone once more with the same signoff 1.6d::
             error run: frozen.start is the final layout itself [open: tool: ...]
 
 The row stands; ``make eco-top-frozen`` passed on that build (the two
-DEFs equal byte for byte, and it fails on a copy with cells moved).
+DEFs equal byte for byte, and it fails on a copy with cells moved). The
+session after that began on yet another new build machine: make rebuilt
+all four layouts to the same figures again (the slice with its views
+in 3 minutes and the top in 10), the check alone stopped the same way in
+13 s, and ``make eco-top-frozen`` passed.
 
 Further design-rule draws
 -------------------------
