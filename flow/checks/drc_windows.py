@@ -11,6 +11,11 @@ stand.
     $PYTHON_EXE flow/checks/drc_windows.py --def build/mlp_slice/final.def \
         --windows 176 RUN_FOLDER...
 
+With --block MASTER and --lef LEF (the block's view, for its size) it also
+splits the count into windows that lie wholly inside a placed instance of
+that block and the rest, since a hardened block's inside is drawn in the
+block's own runs.
+
 The clip keeps whole each shape that touches its window, and whole the
 cells that cross its edge, so a window is placed from the box of the
 clip's vias (V1 to V8), which are small; the die is split into --windows
@@ -51,6 +56,41 @@ def die_area(def_file):
                 x1, y1, x2, y2 = (int(value) for value in found.groups())
                 return (x2 - x1) / units, (y2 - y1) / units
     raise SystemExit(f"{def_file}: no DIEAREA")
+
+
+def block_boxes(def_file, lef_file, master):
+    """The boxes, in um, of the placed instances of one block."""
+    size = None
+    in_macro = False
+    with open(lef_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["MACRO", master]:
+                in_macro = True
+            elif in_macro and words[:1] == ["SIZE"]:
+                size = (float(words[1]), float(words[3]))
+                break
+    if size is None:
+        raise SystemExit(f"{lef_file}: no SIZE for {master}")
+    units = None
+    boxes = []
+    pattern = re.compile(r"\s*-\s+(\S+)\s+" + re.escape(master)
+                         + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_file) as handle:
+        for line in handle:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = pattern.match(line)
+            if found:
+                x, y = int(found.group(2)) / units, int(found.group(3)) / units
+                width, height = size
+                if found.group(4) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append((found.group(1), x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit(f"{def_file}: no placed instance of {master}")
+    return boxes
 
 
 def grid_of(count, width, height):
@@ -105,6 +145,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die")
     parser.add_argument("--windows", type=int, required=True, help="the die's window count, as the run notes it")
+    parser.add_argument("--block", help="a hardened block's master, to count windows inside it apart")
+    parser.add_argument("--lef", help="the block's LEF view, for its size")
     parser.add_argument("runs", nargs="+", help="run folders, each with drc/window*.gds")
     args = parser.parse_args()
 
@@ -132,6 +174,25 @@ def main():
               f"union {len(union)} of {args.windows}")
     print(f"vias reach at most {farthest:.2f} um past their window (margin {MARGIN} um)")
     print(f"union: {len(union)} of {args.windows} windows ({100.0 * len(union) / args.windows:.1f}%)")
+    if args.block:
+        if not args.lef:
+            raise SystemExit("--block needs --lef")
+        boxes = block_boxes(args.def_file, args.lef, args.block)
+        pitch_x = width / columns
+        pitch_y = height / rows
+        inside = set()
+        for c in range(columns):
+            for r in range(rows):
+                for _, x1, y1, x2, y2 in boxes:
+                    if (x1 <= c * pitch_x + 1e-6 and (c + 1) * pitch_x <= x2 + 1e-6
+                            and y1 <= r * pitch_y + 1e-6 and (r + 1) * pitch_y <= y2 + 1e-6):
+                        inside.add((c, r))
+        outside = set((c, r) for c in range(columns) for r in range(rows)) - inside
+        print(f"{len(boxes)} instances of {args.block}")
+        for name, part in (("wholly inside one", inside), ("not wholly inside one", outside)):
+            covered = len(part & union)
+            share = 100.0 * covered / len(part) if part else 0.0
+            print(f"windows {name}: {covered} of {len(part)} drawn ({share:.1f}%)")
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
     print("windows in no draw (column, row from the south-west):")
     for start in range(0, len(missing), 12):
