@@ -620,8 +620,82 @@ With the release runs' own draw, that makes five draws of the changed
 slice and six of the top, as for release 1.0. The markers of the rules
 that stock blocks also break (21,966 to 22,631 in the slice, 158,132 to
 160,689 in the top) were counted and not judged, as in the whole runs.
-Every draw passed; which windows the draws share was not worked out, so
-their union is not stated.
+Every draw passed. Their union is worked out below, from later draws
+that include these seeds.
+
+Union of the draws
+------------------
+
+The layouts were rebuilt from committed files on a new build machine
+(a726544; the slice's and the top's figures equal those of
+``mlp_slice.18`` and ``mlp_engine.56``), and the DRC check alone was run
+again with the release runs' seed and more, each a PARTIAL run and not a
+sign-off: on the frozen slice (the release runs' slice run, with the LVS
+check beside it, then seeds 2 to 26), on the changed slice (the same
+seeds) and on the top (the release seed and seeds 2 to 14)::
+
+    signoff run signoff/mlp_slice.toml --only drc --seed N -j 3 --out build/so_drc/slice_sN
+    signoff run signoff/mlp_slice_eco.toml --only drc --seed N -j 3 --out build/so_drc/slice_eco_sN
+    signoff run signoff/mlp_engine.toml --only drc --seed N -j 4 -D slice_report=build/so_drc/slice_drc_lvs/report.json --out build/so_drc/engine_sN
+
+Each run ended "PASS drc 3 of 3 items" (the frozen slice's first run also
+"PASS lvs 7 of 7 items"), in 7 to 9 minutes for a slice and 28 to 34
+for the top. The stock-rule markers (20,668 to 22,998 in a slice,
+156,239 to 160,689 in the top) were counted and not judged. The windows
+that the runs cover together were counted from the clips that each run
+leaves, by ``flow/checks/drc_windows.py`` (it places each clip in the
+die's grid of windows from the clip's vias, and judges nothing)::
+
+    $PYTHON_EXE flow/checks/drc_windows.py --def build/mlp_slice_eco/final.def --windows 176 build/so_drc/slice_eco_s*
+    $PYTHON_EXE flow/checks/drc_windows.py --def build/mlp_engine/final.def --windows 1024 \
+        --block mlp_slice --lef build/mlp_slice/views/mlp_slice.lef build/so_drc/engine_s*
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - draws
+     - windows each
+     - union
+   * - frozen slice ``mlp_slice.18``
+     - 26 (release seed, 2 to 26)
+     - 36 of 176
+     - 167 of 176 (94.9%)
+   * - changed slice ``mlp_slice.18``
+     - 26 (the same seeds)
+     - 36 of 176, the same windows as the frozen slice seed for seed
+     - 167 of 176 (94.9%)
+   * - top ``mlp_engine.56``
+     - 14 (release seed, 2 to 14)
+     - 205 of 1,024
+     - 556 of 1,024 (54.3%): 406 of the 484 windows not wholly inside a
+       placed slice (83.9%), and 150 of the 540 wholly inside one (27.8%)
+
+The slice's union grew by seed as 36, 66, 87, 98, 110, 118, 128, 135,
+138, 144, 147, 151, 153, 154, 158, 160, 160, 160, 162, 163, 163, 164,
+165, 165, 166 and 167; the top's as 205, 293, 333, 365, 393, 411, then
+453 at seed 8, 490 at seed 10, 503, 523, 539 and 556 at seed 14.
+
+Not covered by any draw:
+
+* In the slice, nine windows of its 16 by 11 (each 9.558 by 9.425 um),
+  numbered by column from the west and row from the south: (0, 9),
+  (7, 8), (7, 9), (7, 10), (8, 8), (8, 9), (8, 10), (15, 9) and (15, 10).
+  All nine lie over the four register-file memories (``fakeregfile_128x64``,
+  8.36 by 33.6 um at y 70.08 to 103.68 um, x 0, 67.672, 76.896 and
+  144.568 um), whose GDS is empty. The draw took macro windows less often
+  than others; that it leaves these out by rule was not found in the
+  sign-off's help, so it is not stated.
+* In the top, 468 of its 32 by 32 windows (each 9.868 by 9.939 um): 390
+  wholly inside a placed slice, whose inside the slice's own draws cover
+  (167 of its 176 windows), and 78 across a slice's edge or outside the
+  slices. Rows 11 to 13 and 18 to 20, in the spine between the slices,
+  were drawn in full; the spine's gaps lie in rows 14 to 17, and which of
+  the 78 lie over the top's memories was not worked out.
+
+The run folders and clips lay in build/, which is not committed, and
+were lost with that build machine; the figures above were read from
+them and from the script's output in that session.
 
 Failed on the way
 -----------------
