@@ -583,7 +583,12 @@ DEFs equal byte for byte, and it fails on a copy with cells moved). The
 session after that began on yet another new build machine: make rebuilt
 all four layouts to the same figures again (the slice with its views
 in 3 minutes and the top in 10), the check alone stopped the same way in
-13 s, and ``make eco-top-frozen`` passed.
+13 s, and ``make eco-top-frozen`` passed. So again in the next session,
+on a fourth new build machine (7fc9bab): make rebuilt the four layouts
+in 22 minutes to the same flow figures and cell counts (the changed
+top's final DEF again the frozen top's bytes), the check alone stopped
+the same way in 15 s with signoff 1.6d, and ``make eco-top-frozen``
+passed.
 
 Further design-rule draws
 -------------------------
