@@ -518,6 +518,38 @@ was not applicable; the whole runs above, in the main checkout, passed
 it. The changed top ends SIGNOFF OPEN on its tool row alone. ``signoff
 run --release`` was run in the next session (Release runs).
 
+Four sessions later, on yet another new build machine, the same command
+in a fresh clone of 7fc9bab (empty build folder and HOME), with CI's run
+in another clone beside it for its first 39 minutes, passed every step in
+one run of 127 minutes; the DEF and GDS of all four layouts equal the main
+build's bytes (the changed top's DEF again the frozen top's), and the
+sign-off figures equal the release runs' (setup +16.4 and +4.3 ps, hold
++8.2 and +10.5 ps, drop 0.62% and 1.78%, 101.6 and 567.5 mW; mutants
+29 of 30 and 19 of 20 in both slices, with the survivors of release
+1.0's whole runs, a trailing-zero count bit and lane 2's ``adder_valid``
+reset, and 28 of 30 and 20 of 20 at both tops, with release 1.0's two)::
+
+    slice-layout       pass    3 min
+    engine-layout      pass   18 min
+    eco-slice          pass    2 min
+    eco-slice-signoff  pass   36 min  SIGNOFF PASS mlp_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    eco-engine         pass    1 min
+    slice-signoff      pass   41 min  SIGNOFF PASS mlp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    eco-engine-signoff pass   57 min  SIGNOFF OPEN mlp_engine_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+    engine-signoff     pass   56 min  SIGNOFF PASS mlp_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    equivalence        pass    1 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    1 min
+    flow-checks        pass    1 min
+    views              pass    2 min
+    eco-views          pass    1 min
+
+As before, the clone's lock check was not applicable, and the changed top
+ends SIGNOFF OPEN on its tool row alone. CI's run (``.ci/run``, clean
+clone of b7acecf, empty HOME) passed in 39 minutes beside it, against 18
+minutes at eab296a beside lighter runs.
+
 Release runs
 ------------
 
