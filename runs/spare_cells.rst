@@ -721,8 +721,8 @@ Not covered by any draw:
   All nine lie over the four register-file memories (``fakeregfile_128x64``,
   8.36 by 33.6 um at y 70.08 to 103.68 um, x 0, 67.672, 76.896 and
   144.568 um), whose GDS is empty. The draw took macro windows less often
-  than others; that it leaves these out by rule was not found in the
-  sign-off's help, so it is not stated.
+  than others; it does not leave them out by rule, since later seeds drew
+  four of the nine (below).
 * In the top, 468 of its 32 by 32 windows (each 9.868 by 9.939 um): 390
   wholly inside a placed slice, whose inside the slice's own draws cover
   (167 of its 176 windows), and 78 across a slice's edge or outside the
@@ -733,6 +733,20 @@ Not covered by any draw:
 The run folders and clips lay in build/, which is not committed, and
 were lost with that build machine; the figures above were read from
 them and from the script's output in that session.
+
+In the next session, on the layouts rebuilt on a fourth new build machine
+(the changed slice's DEF and GDS the same bytes as the clean clone's of
+7fc9bab), 24 more draws of the changed slice, seeds 27 to 50, four at a
+time at three jobs each, all ended "PASS drc 3 of 3 items" in 12 to 16
+minutes (stock-rule markers 20,660 to 23,040, not judged). Alone they
+cover 170 of the 176 windows; four of them drew four of the nine windows
+above: (7, 8) with seed 29, (8, 8) with seed 45, (0, 9) with seed 49 and
+(7, 9) with seed 50. With the 26 earlier draws, 50 draws of the changed
+slice cover 171 of its 176 windows (97.2%); the five in no draw, (7, 10),
+(8, 9), (8, 10), (15, 9) and (15, 10), lie over the register-file
+memories. The frozen slice was not drawn with these seeds; its union
+stays at 167. These folders (build/so_drc/slice_eco_s27 to s50) are not
+committed either.
 
 Failed on the way
 -----------------
