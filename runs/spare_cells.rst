@@ -620,7 +620,9 @@ on a fourth new build machine (7fc9bab): make rebuilt the four layouts
 in 22 minutes to the same flow figures and cell counts (the changed
 top's final DEF again the frozen top's bytes), the check alone stopped
 the same way in 15 s with signoff 1.6d, and ``make eco-top-frozen``
-passed.
+passed. In a later session on that machine, with the same signoff 1.6d,
+the check alone stopped the same way in 19 s
+(build/so_test/frozen_retry2), and ``make eco-top-frozen`` passed again.
 
 Further design-rule draws
 -------------------------
