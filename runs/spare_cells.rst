@@ -550,6 +550,42 @@ ends SIGNOFF OPEN on its tool row alone. CI's run (``.ci/run``, clean
 clone of b7acecf, empty HOME) passed in 39 minutes beside it, against 18
 minutes at eab296a beside lighter runs.
 
+On a fifth new build machine, ``make signoff SIGNOFF_CORES=7`` in the main
+checkout of 728d8de (no uncommitted change, the build folder empty, the
+HOME of the session, and the locked limits beside the checkout) passed
+every step in one run of 171 minutes, with CI's run in a clean clone
+beside it for its first 44 minutes and design-rule draws of one to three
+runs beside it throughout (Further design-rule draws, below)::
+
+    slice-layout       pass    5 min
+    engine-layout      pass   29 min
+    eco-slice          pass    2 min
+    eco-slice-signoff  pass   39 min  SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco-engine         pass    1 min
+    slice-signoff      pass   47 min  SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    eco-engine-signoff pass   81 min  SIGNOFF OPEN mlp_engine_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+    engine-signoff     pass   82 min  SIGNOFF PASS mlp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    equivalence        pass    1 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    1 min
+    flow-checks        pass    1 min
+    views              pass    2 min
+    eco-views          pass    2 min
+
+Here the lock check ran and passed in each of the four runs. The flow's
+figures of the rebuilt layouts equal the rows of ``mlp_slice.18`` and
+``mlp_engine.56`` in runs/runs.csv (+9.4 and +14.5 ps setup, +8.6 and
++10.2 ps hold, 68,326 and 85,095 cells, one overflow at the top), the
+changed top's final DEF is again the frozen top's bytes, and the sign-off
+figures, read from each run's report.json, equal the release runs':
+setup +16.4 and +4.3 ps, hold +8.2 and +10.5 ps, static drop 0.62% and
+1.78%, 101.6 and 567.5 mW; mutants 29 of 30 and 19 of 20 in each slice
+and 28 of 30 and 20 of 20 at each top with both benches. The bytes of
+the GDS were not compared with an earlier machine's, whose build folders
+are gone. CI's run (``.ci/run``, clean clone of 728d8de, empty HOME)
+passed in 44 minutes beside it.
+
 Release runs
 ------------
 
@@ -623,6 +659,12 @@ the same way in 15 s with signoff 1.6d, and ``make eco-top-frozen``
 passed. In a later session on that machine, with the same signoff 1.6d,
 the check alone stopped the same way in 19 s
 (build/so_test/frozen_retry2), and ``make eco-top-frozen`` passed again.
+On a fifth new build machine (728d8de), ``make signoff`` rebuilt the
+four layouts (make signoff from a clean checkout, above), the changed
+top's whole run stopped on this check as before, the check alone stopped
+the same way in 21 s with signoff 1.6d (build/so_test/frozen_retry3), and
+``make eco-top-frozen`` passed: the two final DEFs are equal byte for
+byte, and the check fails on a copy with cells moved.
 
 Further design-rule draws
 -------------------------
