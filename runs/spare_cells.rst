@@ -792,6 +792,53 @@ memories. The frozen slice was not drawn with these seeds; its union
 stays at 167. These folders (build/so_drc/slice_eco_s27 to s50) are not
 committed either.
 
+On a fifth new build machine (728d8de, the layouts rebuilt by ``make
+signoff``, above), more DRC-only runs were made beside it and after it,
+each a PARTIAL run of that check and not a sign-off, with the same
+commands (the top's ``slice_report`` the slice's whole run in
+build/signoff-all/mlp_slice). Every run ended "PASS drc 3 of 3 items":
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - seeds
+     - minutes
+     - stock-rule markers, not judged
+   * - frozen slice
+     - 29, 45, 49, 50, then 51 to 56
+     - 15 to 22
+     - 21,573 to 22,523
+   * - changed slice
+     - 52
+     - 19
+     - 21,837
+   * - top
+     - 2 to 8
+     - 62 to 75, three at a time
+     - 158,239 to 160,689
+
+The frozen slice's seeds 29, 45, 49 and 50 drew the four windows that they
+drew on the changed slice, (7, 8), (8, 8), (0, 9) and (7, 9), and seed 52
+drew (15, 10) on both slices. Of the nine windows that the frozen slice's
+26 earlier draws left, five are now drawn, so the frozen slice stands at
+172 of its 176 windows in 36 draws; the changed slice, with seed 52, at
+172 in 51 draws. The four in no draw of either, (7, 10), (8, 9), (8, 10)
+and (15, 9), lie over the register-file memories. The frozen slice's
+five new windows were read from its own runs' clips; the two slices'
+draws were compared window for window only for seed 52, on which they
+agree.
+
+The top's union over the release seed (the top's whole run in
+build/signoff-all/mlp_engine) and seeds 2 to 8 grew as 205, 293, 333,
+365, 393, 411, 432 and 453, the growth recorded for the same seeds on the
+earlier machine: the draws repeat seed for seed on the rebuilt layout.
+Eight draws cover 453 of the 1,024 windows, 363 of the 484 not wholly
+inside a slice. Seeds 9 to 14 were not run again, so the top's union
+stays at the 556 recorded from 14 draws. The slice's seeds 57 and later
+were stopped unfinished at the session's end and count for nothing.
+These folders (build/so_drc) are not committed.
+
 Failed on the way
 -----------------
 
