@@ -19,12 +19,6 @@ proc hook_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
 
-# Leave out the router's cures of wires that neighbours throw
-# No constraint or limit of the sign-off asks for them.
-proc hook_before_detailed_route {} {
-  set_signoff_parts -noise_cures 0
-}
-
 # Keep one buffer on every port
 # Repairs otherwise take out port buffers that buy no slack, and the
 # sign-off wants a buffer between each port and its logic.
