@@ -6,7 +6,9 @@ arithmetic and the work order are in the Grimstad-MLP engine specification
 (sections Work order and Number formats).
 
 Every port is synchronous to ``clk``. A valid/ready transfer completes at a
-rising edge where both are 1. Outputs come from registers.
+rising edge where both are 1. A source holds valid and its data from the
+cycle in which it raises valid until the transfer. Outputs come from
+registers.
 
 Ports
 -----
@@ -60,10 +62,24 @@ Activation load
 A token's activation vector x is ``D/32`` beats, block ``k`` in beat ``k``.
 The shape registers are copied into the token's descriptor when its first
 activation beat is accepted, so a shape write applies from the next load. A
-token's weight stream may start once its load is complete. ``act_ready`` is 0
-while both buffers hold tokens that have not finished their gate/up beats,
-while all four descriptors are in use, during reset and while
-``CTRL.abort`` is 1.
+token's weight stream may start once its load is complete. Its first weight
+beat can be taken from the fifth edge after the edge that takes its last
+activation beat, and no sooner than the seventh edge after the edge that
+takes its first.
+
+``act_ready`` is 0 during reset and while ``CTRL.abort`` is 1. Before a
+load's first beat it is also 0 while both buffers hold tokens that have not
+finished their gate/up beats and while all four descriptors are in use. A
+load that waits for a buffer can take its first beat from the third edge
+after the edge that takes the last gate/up beat of the token in that
+buffer. A load that waits for a descriptor can take its first beat from
+the third edge after the edge that takes the oldest token's last
+partial-sum beat.
+
+Once a load has started, ``act_ready`` stays 1 through it, with one
+exception. Because ``act_ready`` is decided a cycle ahead, in the cycle
+after one in which it was 1 and no beat was taken, it is 0 before a load's
+last beat when the next load could not start.
 
 Weight stream
 -------------
@@ -73,12 +89,19 @@ engine counts beats and expects the next token's first beat right after a
 token's last. ``wt_ready`` is 0 while the next beat cannot be taken (see the
 scoreboard rules of the specification).
 
+``wt_ready`` is decided a cycle ahead. In the cycle after one in which
+``wt_ready`` was 1 and no beat was taken, it is also 0 when the beat after
+the offered one cannot be taken, and that cycle counts under the later
+beat's cause. With a source that never idles this costs nothing.
+
 Partial sums
 ------------
 
 A token's ``O/16`` beats leave in order, ``n`` ascending, and tokens leave
-in order. No beat is lost or sent twice whatever ``psum_ready`` does. The
-drain of one token overlaps the next token's gate/up beats.
+in order. No beat is lost or sent twice whatever ``psum_ready`` does.
+``psum_valid`` and ``psum_data`` hold until the beat is taken, short of a
+reset or an abort. The drain of one token overlaps the next token's gate/up
+beats.
 
 From the saturation change on, a partial sum is never infinite. A sum that
 leaves the FP32 range, or that takes an infinite block value, arrives as
@@ -95,8 +118,9 @@ The port uses a four-phase handshake. You raise ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the engine performs the
 access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read; you
 lower ``reg_req``; the engine lowers ``reg_ack``. ``reg_ack`` stays 0 during
-reset. Addresses are byte addresses of 32-bit registers. An access whose
-two low address bits are not zero acts as one to an unmapped address.
+reset, and ``reg_rdata`` holds its value while ``reg_ack`` is 1. Addresses
+are byte addresses of 32-bit registers. An access whose two low address
+bits are not zero acts as one to an unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +139,12 @@ two low address bits are not zero acts as one to an unmapped address.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``abort``
+     - bit 0 ``abort``, bits 31:1 read as 0 and are ignored on write
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
-     - bit 0 a token is running, bits 2:1 buffers loaded, bit 3 a drain is
-       active, bits 6:4 live tokens
+     - token, buffer and drain state, in the table below
    * - 0x000C
      - ``SHAPE_D``
      - RW
@@ -148,27 +171,62 @@ two low address bits are not zero acts as one to an unmapped address.
      - RW
      - 0
      - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because the next
-       down chunk was not ready; any write clears it
+       down chunk was not ready, whatever else held the beat; any write
+       clears it
    * - 0x0020
      - ``STALL_DRAIN``
      - RW
      - 0
-     - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because ``DN(0)``
-       waited for the previous token's drain or for the same-output spacing;
-       any write clears it
+     - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because a down
+       beat whose chunk was ready waited for the previous token's drain
+       (``DN(0)``) or for the same-output spacing; any write clears it
    * - 0x0024
      - ``STALL_LOAD``
      - RW
      - 0
      - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because the next
-       token's activation load was not complete; any write clears it
+       token's activation load was not complete, or its last activation
+       beat was taken fewer than five edges before; any write clears it
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bits
+     - meaning
+   * - 0
+     - a token is running, from its first weight beat to its last
+   * - 2:1
+     - bit ``1 + b`` is 1 while buffer ``b`` is loaded, from its load's last
+       beat to its token's last gate/up beat
+   * - 3
+     - a drain is active, from ``DN(C-1, 0)`` until the token's last
+       partial-sum beat is accepted
+   * - 6:4
+     - live tokens, which hold a descriptor
+
+Tokens take buffers 0 and 1 in turn, starting from buffer 0 after reset and
+after an abort.
 
 A write of an out-of-range shape (not a multiple of 32 for ``D`` and ``I``
 or of 16 for ``O``, or outside 64 to 4,096, 32 to 4,096 and 16 to 4,096) is
-acknowledged and ignored, and the register keeps its value. An access to an
-unmapped address is acknowledged; a read returns 0 and a write does nothing.
-Counters saturate at 0xFFFFFFFF. A counter that increments in the cycle of a
-clearing write reads 0 afterwards.
+acknowledged and ignored, and the register keeps its value. The check
+covers all 32 bits, so a value with any of bits 31:13 set is out of range
+(0x00010040 is ignored). An access to an unmapped address is acknowledged;
+a read returns 0 and a write does nothing. Counters saturate at
+0xFFFFFFFF. A counter that increments in the cycle of a clearing write reads
+0 afterwards.
+
+A read returns the registers as they stand after the edge that first
+samples ``reg_req``, and a write takes effect at the next edge. ``STATUS``
+shows the effect of a transfer from the edge after the one that takes it.
+``TOKENS`` counts at the second edge after the edge that takes a token's
+last partial-sum beat, and a stall counter at the second edge after an
+edge at which ``wt_valid`` is 1 and ``wt_ready`` is 0.
+
+A shape write that meets a token's first activation beat applies to that
+token when the edge that first samples its ``reg_req`` comes before the
+edge that takes the beat. Otherwise the token keeps the old shape and the
+write applies from the next load.
 
 Reset
 -----
@@ -193,4 +251,5 @@ registers keep their values. While ``abort`` is 1, ``wt_ready``,
 ``act_ready`` and ``psum_valid`` are 0 and the register port works. After
 you write 0, the sources restart at a token boundary: the next activation
 beat is block 0 of a new token and the next weight beat is that token's
-first.
+first. That activation beat can be taken from the third edge after the edge
+at which the write's ``reg_ack`` rises.

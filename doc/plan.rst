@@ -52,11 +52,11 @@ Number formats
 All rounding is round to nearest, ties to even (RNE). The significand is
 rounded first with no limit on the exponent, and the range is checked on the
 rounded value, so a value that rounds up to 2^-126 is kept and one that
-rounds up to 2^128 becomes infinity. No value inside the engine is ever
-subnormal: FP32 and BF16 results below the smallest normal number are
-flushed to +0, and a subnormal or negative-zero input reads as +0. Every
-zero result is +0. Any NaN input gives the canonical NaN, 0x7FC00000 in FP32
-and 0x7FC0 in BF16.
+rounds up to 2^128 becomes infinity. No FP32 or BF16 value inside the
+engine is ever subnormal: results below the smallest normal number are
+flushed to +0, and a subnormal or negative-zero input in either format
+reads as +0. Every zero result is +0. Any NaN input gives the canonical
+NaN, 0x7FC00000 in FP32 and 0x7FC0 in BF16.
 
 Element codes
 ~~~~~~~~~~~~~
@@ -408,7 +408,9 @@ A beat is accepted at the ``wt_*`` port only when all of these hold:
 #. For ``DN(j, 0)``: chunk ``j``'s requantized block is ready.
 #. For ``DN(0, n)``: the previous token's partial-sum beat ``n`` has been
    accepted at ``psum_*`` (``DN(0)`` writes without reading), or the
-   previous token had fewer than ``n+1`` beats.
+   previous token had fewer than ``n+1`` beats. Where it waits for that
+   beat, ``DN(0, n)`` can be taken from the fourth edge after the edge that
+   takes it.
 #. For ``DN(j, 0)`` with ``j`` >= 1 and ``O/16`` < 9: at least 9 cycles
    have passed since ``DN(j-1)``'s last beat, so that no output is read
    before its previous sum is written.
@@ -443,7 +445,7 @@ carries ``D/8`` beats (``GU(j+1)``) between the two for ``j = 0``,
 have passed since ``GU(j)``'s last beat, where that is positive. Those
 cycles include the stalls before earlier chunks, so the waits of
 consecutive chunks overlap and the total is less than the sum of
-per-chunk differences. For the required shard at least 768 beats lie
+per-chunk differences. For the required shard at least 256 beats lie
 between, and no chunk waits.
 
 Floorplan
