@@ -1,7 +1,7 @@
 # Grimstad-MLP engine top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 60000                  # ceiling: twice the planned 30,000 cells of the top's own logic
+cells = 30000                  # planned cells of the top's own logic
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail; each slice holds the other 1%

@@ -1,7 +1,7 @@
 # Grimstad-MLP slice (hardened partition, four instances): limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 140000                 # ceiling: twice the planned 70,000 cells of one slice
+cells = 70000                  # planned cells of one slice
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% static drop per rail; the top holds the other 2%
