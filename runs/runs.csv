@@ -75,3 +75,6 @@ mlp_engine.53,mlp_engine,cts,0.0,0.0,10.0,-,-,11484.6,78663,0.841,4.6,812cfb0
 mlp_engine.54,mlp_engine,route,-29.5,-618.8,-5.3,1,0,11783.1,81556,0.844,4.5,812cfb0
 mlp_engine.55,mlp_engine,eco,0.0,0.0,10.2,-,0,12035.2,85095,0.846,4.5,812cfb0
 mlp_engine.56,mlp_engine,final,0.0,0.0,10.2,1,0,12035.2,85095,0.846,4.5,812cfb0
+mlp_engine.57,mlp_engine,route,-28.4,-586.0,-5.6,1,0,11783.1,81556,0.844,4.5,1c26551
+mlp_engine.58,mlp_engine,eco,0.0,0.0,6.0,-,0,12047.0,85303,0.846,4.5,bca31fa
+mlp_engine.59,mlp_engine,final,0.0,0.0,6.0,1,0,12047.0,85303,0.846,4.5,bca31fa
