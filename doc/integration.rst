@@ -22,6 +22,12 @@ then updated (Top closure). The next whole run on the same layout ended
 SIGNOFF PASS, with 30 checks passed and the same figures. The guide calls
 these runs the sign-off of ``mlp_engine.51``.
 
+The top that ``make engine`` builds now is ``mlp_engine.59``, the top of
+release 1.1 routed again with the router's cures of nets that neighbours
+throw. Its sign-off figures are in the README's table of targets, and
+the figures of this guide were not measured on it. ``make views`` writes
+its views.
+
 Outline and pins
 ----------------
 
@@ -507,6 +513,15 @@ was checked or handed off.
    * - supply above M9
      - not analysed, the sign-off fed every M9 shape ideally
      -
+   * - crosstalk at the top
+     - not analysed, since no timing run here has a coupling term. On
+       ``mlp_engine.59`` the router's cures of nets that neighbours throw
+       are on, but the timing change on the routed layout repairs
+       without them, because their buffers on the nets into and over the
+       slices overflowed the global route. On the final layout the
+       repair's cure finds 1,692 nets into or over the slices whose edges
+       are slower than the 71.3 ps that it aims at
+     - ``mlp_engine.59`` (Top routed with the router's cures)
    * - slices at ``LANES`` = 2
      - both levels elaborate, the lint finds the drain half driven and
        the testbench fails on unknown partial sums

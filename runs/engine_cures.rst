@@ -1,0 +1,102 @@
+Top routed with the router's cures
+==================================
+
+The top had been routed with the layout tool's cures of nets that
+neighbours throw switched off before its detailed route, and the setting
+was kept in the database, so the timing change on the routed layout ran
+without them too. Those cures are the only protection that the flow
+gives the M7 trunks over the slices and the slices' inputs against
+crosstalk, since the sign-off's timing has no coupling term. The switch
+was taken out at 1c26551, and the top was laid out again from the same
+slice (``mlp_slice.18``) and the same netlist.
+
+Route stage
+-----------
+
+Floorplan to clock tree gave the figures of ``mlp_engine.52`` and
+``.53``, since the switch acted only from the top's detailed route on. The route stage (``mlp_engine.57``)
+closed its detailed route with no violation and the same 81,556 cells as
+``mlp_engine.54``. Its hold repair on the global routes warned::
+
+    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263. 1036 pin(s) have such: input945/A has 266.797. A stronger driver or a buffer cures it.
+
+Timing change on the routed layout
+----------------------------------
+
+With the cures on, the stage's design repair on the extracted wires
+wanted sharper edges on the nets into and over the slices, and the
+stage stopped::
+
+    [INFO RSZ-9972] Found 1540 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 6973 buffers in 3401 nets.
+    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263. 452 pin(s) have such: scan_link15/A has 159.350. A stronger driver or a buffer cures it.
+    [INFO GRT-0752] Incremental routing of 15808 nets left an overflow of 127685. Rerouting them with the nets around the congestion, in up to 50 passes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+No rows stand over the slices, so every buffer went into the spine's
+rows at the slices' edges, and the worst gcells (664% of their tracks)
+lay at the north channel between slices 0 and 1. Three probes ran in a
+scratch folder at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - the stage's incremental global route opened and closed with no
+       change, cures on
+     - nothing rerouted, no overflow
+   * - cures off for the stage's repairs alone, on again for its detailed
+       route
+     - 1,186 nets rerouted with 380 tracks of overflow, which the global
+       route cleared; setup +7.8 ps, hold +6.0 ps, no router violation
+   * - design repair with the cures on at the route stage's global
+       route, before any detailed wire
+     - no buffer inserted in 19 minutes, 1,049 pins still over; stopped
+
+The second setting went into the flow at bca31fa: the repair hook of
+that stage turns the cures off for its repairs and on again before its
+detailed route. Every other stage, and both detailed routes, run with
+the cures on. The stage at eight threads gave the probe's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, func, slow (ps)
+     - hold, func, fast (ps)
+     - cells
+     - router violations
+   * - ``mlp_engine.54`` route, cures off
+     - -29.5
+     - -5.3
+     - 81,556
+     - 0
+   * - ``mlp_engine.57`` route, cures on
+     - -28.4
+     - -5.6
+     - 81,556
+     - 0
+   * - ``mlp_engine.55`` timing change, cures off
+     - +14.5
+     - +10.2
+     - 85,095
+     - 0
+   * - ``mlp_engine.58`` timing change, cures off in its repairs
+     - +7.8
+     - +6.0
+     - 85,303
+     - 0
+
+The final stage ``mlp_engine.59`` has the figures of ``.58`` and one
+gcell edge over at its global route, as ``mlp_engine.56`` had.
+
+A probe on the final layout, with the cures on and the extracted wires,
+had the design repair name what it would cure, and was not saved::
+
+    [INFO RSZ-9972] Found 1692 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 7077 buffers in 3518 nets.
+
+Not done: those 1,692 nets keep edges slower than the cures' 71.3 ps,
+and crosstalk on them, or on any net of the top, was not analysed, since
+no timing run here has a coupling term.
