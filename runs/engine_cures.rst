@@ -100,3 +100,51 @@ had the design repair name what it would cure, and was not saved::
 Not done: those 1,692 nets keep edges slower than the cures' 71.3 ps,
 and crosstalk on them, or on any net of the top, was not analysed, since
 no timing run here has a coupling term.
+
+Sign-off
+--------
+
+The whole runs of ``mlp_engine.59`` with ``--record`` (build/signoff-all,
+at bca31fa) wrote runs/signoff.csv. The runs against those figures at
+7416a2f (build/so_full/engine_cmp and engine_eco_cmp, 71 and 85
+minutes beside CI and other runs) gave::
+
+    OPEN  size         1 of 2 items passed, 90 s
+            fail cells: 46449 cells (at most 45000), buffers and ties aside; 30000 planned
+    PASS  slack        42 of 42 items passed, 939 s
+    PASS  power        3 of 3 items passed, 1136 s
+    PASS  ir           2 of 2 items passed, 1425 s
+    PASS  drc          3 of 3 items passed, 4056 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN mlp_engine (not signed off): 29 passed; open: size; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN mlp_engine_eco (not signed off): 29 passed; open: size, frozen; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mlp_engine.56``, cures off
+     - ``mlp_engine.59``
+   * - setup, sign-off
+     - +4.3 ps
+     - +10.3 ps
+   * - hold, sign-off
+     - +10.5 ps
+     - +10.2 ps
+   * - flat timing, setup and hold
+     - +6.5 ps and +8.6 ps
+     - +6.4 ps and +8.6 ps
+   * - boundary paths, flat setup
+     - +15.4 ps and more
+     - +7.3 ps and more
+   * - power
+     - 567.5 mW
+     - 567.3 mW
+   * - static drop, VDD
+     - 1.78%
+     - 1.78%
+
+The size item is the planned cell count of the locked limits, which the
+top misses whatever its routing (signoff/pending). The frozen item of
+the changed top is the sign-off tool's stop on a start DEF that equals
+the final DEF byte for byte (signoff/pending, 'tool:').
