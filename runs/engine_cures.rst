@@ -144,6 +144,13 @@ minutes beside CI and other runs) gave::
      - 1.78%
      - 1.78%
 
+Two design-rule draws with seeds 2 and 3 (DRC-only runs, 66 minutes
+each at four jobs, build/so_drc/engine59_s2 and s3) passed, each with
+"PASS drc 3 of 3 items". With the whole run's draw they cover 338 of the
+top's 1,024 windows (205, then 296, then 338), 298 of the 484 that are
+not wholly inside a slice. The earlier draws on ``mlp_engine.56`` do not
+count for this layout.
+
 The size item is the planned cell count of the locked limits, which the
 top misses whatever its routing (signoff/pending). The frozen item of
 the changed top is the sign-off tool's stop on a start DEF that equals
