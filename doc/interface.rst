@@ -67,7 +67,7 @@ beat can be taken from the fifth edge after the edge that takes its last
 activation beat, and no sooner than the seventh edge after the edge that
 takes its first.
 
-``act_ready`` is 0 during reset and while ``CTRL.abort`` is 1. Before a
+``act_ready`` is 0 while reset or abort closes the ports. Before a
 load's first beat it is also 0 while both buffers hold tokens that have not
 finished their gate/up beats and while all four descriptors are in use. A
 load that waits for a buffer can take its first beat from the third edge
@@ -185,8 +185,9 @@ bits are not zero acts as one to an unmapped address.
      - RW
      - 0
      - cycles with ``wt_valid`` = 1 and ``wt_ready`` = 0 because the next
-       token's activation load was not complete, or its last activation
-       beat was taken fewer than five edges before; any write clears it
+       token's first weight beat could not be taken yet (its load not
+       complete, or within the edges given under Activation load); any
+       write clears it
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +222,8 @@ samples ``reg_req``, and a write takes effect at the next edge. ``STATUS``
 shows the effect of a transfer from the edge after the one that takes it.
 ``TOKENS`` counts at the second edge after the edge that takes a token's
 last partial-sum beat, and a stall counter at the second edge after an
-edge at which ``wt_valid`` is 1 and ``wt_ready`` is 0.
+edge at which ``wt_valid`` is 1 and ``wt_ready`` is 0. A cycle in which
+the ports are closed by reset or abort counts in no stall counter.
 
 A shape write that meets a token's first activation beat applies to that
 token when the edge that first samples its ``reg_req`` comes before the
@@ -247,8 +249,10 @@ Abort
 Writing 1 to ``CTRL.abort`` clears every unit that holds token state:
 the loads, the buffers' loaded flags, the descriptors, the weight stream
 position, the chunks, the lanes, the stores' pipelines and the drain. The
-registers keep their values. While ``abort`` is 1, ``wt_ready``,
-``act_ready`` and ``psum_valid`` are 0 and the register port works. After
+registers keep their values. From the edge after the one at which the
+write's ``reg_ack`` rises, ``wt_ready``, ``act_ready`` and ``psum_valid``
+are 0 and the register port works. A transfer at that edge or before
+belongs to the aborted tokens. After
 you write 0, the sources restart at a token boundary: the next activation
 beat is block 0 of a new token and the next weight beat is that token's
 first. That activation beat can be taken from the third edge after the edge
