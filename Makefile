@@ -102,7 +102,12 @@ define stream
 	  -r flow/lib/gds.py > $(6) 2>&1 || (tail -20 $(6); exit 1)
 endef
 
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/lib/gds.py
+# Each stream has a content stamp, so that a new checkout streams nothing
+# again.
+$(SLICE_DIR)/gds.inputs: $(SLICE_DIR)/final.odb flow/lib/gds.py FORCE
+	$(stamp)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.inputs
 	@echo "streaming mlp_slice"
 	$(call stream,mlp_slice,$(SLICE_DIR)/final.def,$@,,,$(SLICE_DIR)/logs/stream.log)
 
@@ -179,7 +184,10 @@ $(ENGINE_DIR)/%.odb: $(ENGINE_DIR)/%.inputs
 
 engine-floorplan engine-pdn engine-place engine-spares engine-cts engine-route engine-eco: engine-%: $(ENGINE_DIR)/%.odb
 
-$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(SLICE_DIR)/final.gds flow/lib/gds.py
+$(ENGINE_DIR)/gds.inputs: $(ENGINE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/views/mlp_slice.lef flow/lib/gds.py FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.inputs
 	@echo "streaming mlp_engine"
 	$(call stream,mlp_engine,$(ENGINE_DIR)/final.def,$@,$(SLICE_DIR)/views/mlp_slice.lef,$(SLICE_DIR)/final.gds,$(ENGINE_DIR)/logs/stream.log)
 

@@ -57,7 +57,10 @@ $(ECO_SLICE_DIR)/final.odb: $(ECO_SLICE_DIR)/final.inputs
 	@echo "repairing the changed mlp_slice"
 	$(ECO_SLICE_RUN) $(call place_and_route,flow/mlp_slice/saturate_final.tcl,$(ECO_SLICE_DIR)/logs/final.log)
 
-$(ECO_SLICE_DIR)/final.gds: $(ECO_SLICE_DIR)/final.odb flow/lib/gds.py
+$(ECO_SLICE_DIR)/gds.inputs: $(ECO_SLICE_DIR)/final.odb flow/lib/gds.py FORCE
+	$(stamp)
+
+$(ECO_SLICE_DIR)/final.gds: $(ECO_SLICE_DIR)/gds.inputs
 	@echo "streaming the changed mlp_slice"
 	$(call stream,mlp_slice,$(ECO_SLICE_DIR)/final.def,$@,,,$(ECO_SLICE_DIR)/logs/stream.log)
 
@@ -103,7 +106,10 @@ $(ECO_ENGINE_DIR)/final.def: $(ENGINE_DIR)/final.def $(ECO_ENGINE_DIR)/abstract.
 	cp $(ENGINE_DIR)/synth.v $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef $(ECO_ENGINE_DIR)/
 	cp $< $@
 
-$(ECO_ENGINE_DIR)/final.gds: $(ECO_ENGINE_DIR)/final.def $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/views/mlp_slice.lef flow/lib/gds.py
+$(ECO_ENGINE_DIR)/gds.inputs: $(ECO_ENGINE_DIR)/final.def $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/views/mlp_slice.lef flow/lib/gds.py FORCE
+	$(stamp)
+
+$(ECO_ENGINE_DIR)/final.gds: $(ECO_ENGINE_DIR)/gds.inputs
 	@echo "streaming mlp_engine with the changed slices"
 	@mkdir -p $(ECO_ENGINE_DIR)/logs
 	$(call stream,mlp_engine,$(ECO_ENGINE_DIR)/final.def,$@,$(ECO_SLICE_DIR)/views/mlp_slice.lef,$(ECO_SLICE_DIR)/final.gds,$(ECO_ENGINE_DIR)/logs/stream.log)
