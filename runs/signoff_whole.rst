@@ -736,3 +736,28 @@ the top) are counted and not judged, as in the whole runs.
 Every draw passed. Which windows the draws share was not worked out, so
 the union that they cover is not stated here; each draw holds as many
 windows as the whole runs' draws.
+
+make signoff on mlp_engine.59
+-----------------------------
+
+``make signoff THREADS=7`` ran as one target at dabfa84, in a new
+checkout with the build folder of the earlier session kept. The layouts
+(``mlp_slice.18``, ``mlp_engine.59`` and the saturation change), the
+flat timing and the views were current by their content stamps and were
+not rebuilt, and the four GDS had been streamed again to the same bytes
+before the run. The four sign-off runs, the equivalence checks, the scan
+shift and the four-state reset run ran anew, and every step passed in
+123 minutes::
+
+    slice-signoff      pass   38 min  SIGNOFF PASS mlp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    eco-slice-signoff  pass   43 min  SIGNOFF PASS mlp_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    engine-signoff     pass   75 min  SIGNOFF OPEN mlp_engine (not signed off): 29 passed; open: size; not applicable: frozen, antenna, rebuilt, faults
+    eco-engine-signoff pass   76 min  SIGNOFF OPEN mlp_engine_eco (not signed off): 29 passed; open: size, frozen; not applicable: antenna, rebuilt, faults
+
+Each record check passed against runs/signoff.csv, and the figures are
+those of the recorded runs: slice setup +16.4 ps and hold +8.2 ps, top
+setup +10.3 ps and hold +10.2 ps, 101.6 mW and 567.3 mW. The changed
+top's frozen check stopped as before::
+
+    OPEN  frozen       0 of 1 items passed, 31 s
+            error run: frozen.start is the final layout itself
