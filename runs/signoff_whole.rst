@@ -761,3 +761,35 @@ top's frozen check stopped as before::
 
     OPEN  frozen       0 of 1 items passed, 31 s
             error run: frozen.start is the final layout itself
+
+make signoff on mlp_engine.59 from an empty build folder
+--------------------------------------------------------
+
+``make signoff SIGNOFF_CORES=7`` then ran in a fresh clone of 4dcb54a
+with an empty build folder and an empty HOME, beside CI for its first 43
+minutes. It rebuilt the slice, the top and the saturation change to the
+same bytes as the main build (both synthesized netlists, the DEF and GDS
+of ``mlp_slice.18``, ``mlp_engine.59`` and ``mlp_slice_eco``), and every
+step passed in one run of 164 minutes::
+
+    slice-layout       pass    7 min
+    engine-layout      pass   26 min
+    eco-slice          pass    3 min
+    slice-signoff      pass   42 min  SIGNOFF PASS mlp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    eco-slice-signoff  pass   46 min  SIGNOFF PASS mlp_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    eco-engine         pass    1 min
+    engine-signoff     pass   75 min  SIGNOFF OPEN mlp_engine (not signed off): 28 passed; open: size; not applicable: lock, frozen, antenna, rebuilt, faults
+    eco-engine-signoff pass   75 min  SIGNOFF OPEN mlp_engine_eco (not signed off): 28 passed; open: size, frozen; not applicable: lock, antenna, rebuilt, faults
+    equivalence        pass    1 min
+    scan-shift         pass    0 min
+    reset-xcheck       pass    0 min
+    flat-timing        pass    1 min
+    flow-checks        pass    1 min
+    views              pass    2 min
+    eco-views          pass    2 min
+
+The lock check had nothing to compare there, since the clone's parent
+folder holds no locked limits; the runs in the main checkout compared
+them and passed. The figures and the record checks are those of the run
+above, and flat timing, run in full on the rebuilt layouts, gave setup
++6.4 ps and hold +8.6 ps again.
