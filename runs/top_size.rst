@@ -15,14 +15,9 @@ Where the cells are
 
 Of the 46,449 cells, 14,971 are registers (7,204 of them in the
 partial-sum collector) and 12,832 are inverters of the smallest LVT
-size. The flip-flops that have a scan twin give only an inverted output,
+size (INVx1), beside 14,941 flip-flops of the smallest size (DFFHQNx1). The flip-flops that have a scan twin give only an inverted output,
 so a register that is read gets an inverter unless it holds the
 complement of its RTL value.
-
-.. code-block:: text
-
-       14941     4356.795   DFFHQNx1_ASAP7_75t_L
-       12832      561.272   INVx1_ASAP7_75t_L
 
 Attempts
 --------
