@@ -13,11 +13,12 @@ netlists were not laid out.
 Where the cells are
 -------------------
 
-Of the 46,449 cells, 14,971 are registers (7,204 of them in the
-partial-sum collector) and 12,832 are inverters of the smallest LVT
-size (INVx1), beside 14,941 flip-flops of the smallest size (DFFHQNx1). The flip-flops that have a scan twin give only an inverted output,
-so a register that is read gets an inverter unless it holds the
-complement of its RTL value.
+In synthesis's report of that netlist, 14,971 cells are registers
+(7,204 of them in the partial-sum collector, 14,941 of the smallest
+flip-flop, DFFHQNx1) and 12,832 are the smallest LVT inverter (INVx1).
+The flip-flops that have a scan twin give only an inverted output, so a
+register that is read gets an inverter unless it holds the complement
+of its RTL value.
 
 Attempts
 --------
